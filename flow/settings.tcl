@@ -47,10 +47,6 @@ set flow(clock_layers) M5-M6
 set flow(top_signal_layer) M7
 set flow(power_layers) {M8 M9}
 
-# AES ring region, as fractions of the core width, where the lower straps stay thin.
-# The placer puts nine tenths of the ring's flops between 14% and 66% of the width.
-set flow(ring_region) {0.14 0.66}
-
 # Bumps from the die's lower-left corner, in um
 set flow(bump_pitch) 50.0
 set flow(bump_offset) 25.0

@@ -22,7 +22,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Stage inputs, hashed by content
 STAGE_INPUTS_synth = flow/config.mk $(wildcard design.json) $(VERILOG_FILES) constraints/markeb_txf_func.sdc
 STAGE_INPUTS_floorplan = flow/scripts/2_floorplan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/1_synth.v
-STAGE_INPUTS_pdn = flow/scripts/3_pdn.tcl $(FLOW_COMMON) $(FLOW_BUILD)/2_floorplan.odb
+STAGE_INPUTS_pdn = flow/scripts/3_pdn.tcl flow/scripts/power_grid.tcl $(FLOW_COMMON) $(FLOW_BUILD)/2_floorplan.odb
 STAGE_INPUTS_taps = flow/scripts/3_taps.tcl $(FLOW_COMMON) $(FLOW_BUILD)/3_pdn.odb
 STAGE_INPUTS_scan = flow/scripts/4_scan.tcl flow/scripts/scan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/3_taps.odb
 STAGE_INPUTS_place = flow/scripts/5_place.tcl flow/scripts/scan.tcl $(FLOW_COMMON) $(FLOW_BUILD)/4_scan.odb
