@@ -5,7 +5,7 @@ SHELL := /bin/bash
 THREADS ?= 6
 CONFIG := signoff/markeb_txf.toml
 
-.PHONY: all test ci-function ci-layout ci-stage ci-early ci-floorplan signoff reset-xcheck unit clean
+.PHONY: all test ci-function ci-layout ci-stage ci-early ci-floorplan signoff reset-xcheck reset-xcheck-fails unit clean
 
 all: test
 
@@ -71,13 +71,27 @@ ci-floorplan: $(FLOW_BUILD)/5_place.odb
 signoff: flow-final
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/markeb_txf || status=1; \
-	$(MAKE) --no-print-directory -k checks checks-fails reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-fails reset-xcheck reset-xcheck-fails || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see above"; fi; \
 	exit $$status
 
 # Check that no control output is unknown after reset
 reset-xcheck:
 	bash scripts/reset_xcheck.sh
+
+# Fail the reset check on a scheduler whose descriptor ready has no reset value
+XCHECK_FAIL_BUILD := $(CURDIR)/build/integration/xcheck_fail
+reset-xcheck-fails:
+	CASE_OUT=$(XCHECK_FAIL_BUILD) sh tests/cases/desc_ready_no_reset.sh
+	@echo "reset-xcheck: running the check on the copy, log in $(XCHECK_FAIL_BUILD)/check.log"
+	@if XCHECK_BUILD=$(XCHECK_FAIL_BUILD) XCHECK_REPLACE=rtl/txf_sched.sv=$(XCHECK_FAIL_BUILD)/txf_sched.sv \
+	    bash scripts/reset_xcheck.sh > $(XCHECK_FAIL_BUILD)/check.log 2>&1; then \
+	  echo "reset-xcheck: passed desc_ready without its reset value"; exit 1; \
+	fi
+	@grep "^  desc_ready unknown in [0-9]* samples" $(XCHECK_FAIL_BUILD)/check.log || \
+	  { tail -5 $(XCHECK_FAIL_BUILD)/check.log; echo "reset-xcheck: failed on the copy for another reason"; exit 1; }
+	@tail -n 2 $(XCHECK_FAIL_BUILD)/check.log | grep -qx "XCHECK FAIL"
+	@echo "reset-xcheck: failed on desc_ready without its reset value, as it must"
 
 # Run the unit tests
 unit:

@@ -3,7 +3,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/integration/xcheck"
+build="${XCHECK_BUILD:-$root/build/integration/xcheck}"
 kit="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog"
 
 mkdir -p "$build/kit"

@@ -74,6 +74,15 @@ parasitics, and the IR figures rest on estimated activity.
 | `make flow-final` | the flow to the final database, GDS, LEF, netlist, SPEF, SDCs and timing models (about two hours on eight threads) |
 | `make signoff` | `flow-final`, then the whole `signoff` run and the project's own checks (clock tree, SLVT share, utilization, IR map, scan shift, four-state reset check), each with its failing case; outside CI |
 
+The four-state reset check (`make reset-xcheck`) runs the top in Icarus through
+each reset at its minimum length and fails when a control output is unknown on
+any clock edge after the first release. Its failing case
+(`make reset-xcheck-fails`) runs the same check on a copy of the scheduler in
+which `desc_ready` has lost its reset value. It passes only when the check
+fails and names `desc_ready` as unknown. In that copy `desc_ready` is unknown
+only for a few cycles after the first release, while the port reset is
+released and the logic reset is still asserted (seven samples).
+
 Build outputs go to `build/`. Make it a link to a folder with room to spare
 before you start, for example under `/var/cache`.
 
