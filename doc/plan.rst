@@ -745,28 +745,35 @@ sign-off feeds the grid over those pads.
 ==========  ===========  ==================================================
 Layer       Direction    Use
 ==========  ===========  ==================================================
-M9          vertical     bump pads, and straps between the bump columns at
-                         x = 50, 100, 150, 200 um in alternating nets
-M8          horizontal   a strap pair under every bump row, in the row's net,
-                         both under the pad
-M7          vertical     tie-downs from M8 to M6, VDD and VSS pairs
-M6          horizontal   tie-downs from M7 to M5
-M5          vertical     straps to the rails, thin over the AES ring, and
-                         straps over each SRAM to its M4 supply pins
+M9          vertical     bump pads, and two straps of 14.2 um in each gap
+                         between bump columns, VDD on the west side and
+                         VSS on the east side, each joined on M9 to the
+                         pads of its net beside it
+M8          horizontal   straps of 1.92 um every 5 um in alternating nets,
+                         except that the pair under a bump row is in the
+                         row's net and joined to its pads
+M7          vertical     tie-downs from M8 to M6, a strap a net every 10 um
+M6          horizontal   tie-downs from M7 to M5, a strap a net every 5.4 um
+M5          vertical     straps to the rails, 0.12 um wide, a strap a net
+                         every 5.4 um, and straps over each SRAM to its M4
+                         supply pins
 M2, M1      horizontal   cell rails along every row
 ==========  ===========  ==================================================
 
-The M9 straps join the two rows of each net, so every rail is fed from both of
-its rows. The lower straps are kept thin over the AES ring, which is
-congestion-bound, and at full width elsewhere.
+A rail's own bump rows stand 100 um apart, so the current between them crosses
+on the M9 straps, and M8 spreads it sideways within 5 um of any point. The
+lower straps stay thin, so that they take few tracks over the AES ring, which
+is congestion-bound, and are dense instead, because the channels between the
+SRAMs are as dense as any logic.
 
-The limit is 3% of the 0.7 V supply, 21 mV on each rail, at 1.25 times the
-peak-workload power. The peak workload takes every round unit, GHASH and all
-twelve SRAMs as active every cycle, with 1.8 mW per 256x128 and 1.1 mW per
-256x64, 16.7 mW for the SRAMs. Until the netlist gives the logic's share, the
-grid is sized for about 30 mW of logic, so 1.25 times peak is about 60 mW, 85
-mA, about 8 mA per VDD bump. The 21 mV are divided into 4 mV in M9 and M8,
-7 mV in M7 to M5 with their vias, and 10 mV in the rails. These figures are estimates.
+The limit is 3% of the supply on each rail at 1.25 times the peak-workload
+power. The project's analysis takes the slow corner's 0.63 V, the lowest
+supply and so the most current for a given power, which makes the limit
+18.9 mV. The peak workload takes every round unit, GHASH and all twelve SRAMs
+as active every cycle, with 1.8 mW per 256x128 and 1.1 mW per 256x64, 16.7 mW
+for the SRAMs. The logic's share comes from the netlist, with the AES ring and
+the aligner and their fan-in toggling at 0.5 a cycle and the rest at 0.1. The
+runs table gives the figures.
 
 The project's own analysis computes the drop at 1.25 times peak and writes the
 IR map. Sign-off separately holds the drop at the simulated workload's own

@@ -18,3 +18,14 @@ pin to reg_ack through the test-mode multiplexer) is a constraint fault that
 R6 removed. Their clk_core paths were within 1 ps of meeting 941 ps. G5's
 timing is from global route after repair; its detailed route reached 0
 markers, but the stage stopped in fill before it wrote the database.
+
+Power grid runs, own IR map at 1.25 times peak power, limit 18.9 mV a rail:
+
+===  ======  ==========================================  ======  ======
+Run  Record  Grid and database                           VDD mV  VSS mV
+===  ======  ==========================================  ======  ======
+P0   r06     first grid, T4 tree                         71.3    67.1
+P2   r06     wide M9 beside the pads, M8 every 5 um, T4  33.3    38.7
+P5   r06     P2 with denser M5, M6 and M7, T4            12.4    16.5
+P6   r06     P5 grid in the flow, T5 tree                14.2    15.4
+===  ======  ==========================================  ======  ======
