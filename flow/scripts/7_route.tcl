@@ -4,25 +4,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clocked.tcl]
 load_clocked_stage 6_cts
 
-# Count the markers on a layer in a router report
-# Global route also lists places that overflow only in its two-dimensional pass, on layer "-",
-# which the layer assignment then clears.
-proc count_markers {path} {
-  if {![file exists $path]} {
-    return 0
-  }
-  set file [open $path]
-  set count [regexp -all -line {on Layer [A-Z]+[0-9]} [read $file]]
-  close $file
-  return $count
-}
-
-# Reserve part of each layer for pin access and vias
-# The adjustments follow the first global route's congestion map.
-foreach {layer adjustment} $flow(route_adjustment) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_macro_extension 2
+set_route_adjustments
 
 # Route globally
 # The router writes its congestion report only where it finds congestion.

@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
 
 # Repair setup, then hold, on the extracted wires
 remove_fillers
+set_route_adjustments
 global_route -start_incremental
 repair_timing -setup -setup_margin $flow(setup_margin) -skip_pin_swap
 repair_timing -hold -hold_margin $flow(route_hold_margin)
@@ -68,7 +69,11 @@ foreach net $touched {
   }
 }
 puts "eco: [llength $touched] nets to route again"
-global_route -end_incremental
+set congestion [file join $build reports 9_eco_congestion.rpt]
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+# The detailed router clears a few congested places, and its markers decide
+puts "eco: [count_markers $congestion] congested places after global route"
 
 # Route the changed nets
 # With nothing changed the routed wires stand as they are.

@@ -41,3 +41,27 @@ proc report_tree {name} {
   puts [read $file]
   close $file
 }
+
+# Reserve part of each layer for pin access and vias
+# The adjustments follow the first global route's congestion map. Every stage that routes
+# globally sets them, since a session does not keep them in the database.
+proc set_route_adjustments {} {
+  global flow
+  foreach {layer adjustment} $flow(route_adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set_macro_extension 2
+}
+
+# Count the markers on a layer in a router report
+# Global route also lists places that overflow only in its two-dimensional pass, on layer "-",
+# which the layer assignment then clears.
+proc count_markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set file [open $path]
+  set count [regexp -all -line {on Layer [A-Z]+[0-9]} [read $file]]
+  close $file
+  return $count
+}
