@@ -35,4 +35,7 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # Read SystemVerilog with slang
+# Unpacked arrays stay registers, not memories that Yosys maps back to flops under other names,
+# so that each register keeps its RTL name for the comparison with the RTL.
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS = --no-implicit-memories

@@ -230,10 +230,10 @@ module txf_ingress (
   // Segment queue
   logic [7:0]  queue_conn [4];
   logic [31:0] queue_seq [4];
-  logic        queue_replay [4];
+  logic [3:0]  queue_replay;
   logic [11:0] queue_bytes [4];
   logic [7:0]  queue_addr [4];
-  logic        queue_oversize [4];
+  logic [3:0]  queue_oversize;
   logic        queue_pop;
 
   assign queue_pop = seg_valid & seg_ready;

@@ -423,6 +423,12 @@ module txf_sched (
     end
   end
 
+  // Write all three control words
+  // Every write-back and every restart writes the record, sequence and status words together.
+  assign ctl_write_record = ctl_write;
+  assign ctl_write_recseq = ctl_write;
+  assign ctl_write_status = ctl_write;
+
   // Sequence the segment
   always_ff @(posedge clk) begin
     timeout <= desc_timeout;
@@ -446,9 +452,6 @@ module txf_sched (
             ctl_valid <= 1'b1;
             ctl_write <= 1'b1;
             ctl_conn <= restart_conn[0];
-            ctl_write_record <= 1'b1;
-            ctl_write_recseq <= 1'b1;
-            ctl_write_status <= 1'b1;
             ctl_wrecord <= {STATE_RESTART, restart_length[0], 15'd0, restart_tcp[0]};
             ctl_wrecseq <= restart_recseq[0];
             ctl_wstatus <= {32'd0, ctl_rstatus[31:0]};
@@ -675,9 +678,6 @@ module txf_sched (
           ctl_valid <= 1'b1;
           ctl_write <= 1'b1;
           ctl_conn <= segment_conn;
-          ctl_write_record <= 1'b1;
-          ctl_write_recseq <= 1'b1;
-          ctl_write_status <= 1'b1;
           ctl_wrecord <= {final_state, final_length, final_offset, final_expected};
           ctl_wrecseq <= final_recseq;
           ctl_wstatus <= {21'd0, (final_offset < 15'd5) ? 11'd0 : block_offset[14:4], dropped, final_finished};
