@@ -48,7 +48,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take up the wires of every net on a changed or moved cell
+# Find the nets on a changed or moved cell
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -57,29 +57,36 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
-      lappend touched $net
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
     }
   }
 }
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $touched] nets to route again"
+puts "eco: [dict size $touched] nets on changed or moved cells"
 set congestion [file join $build reports 9_eco_congestion.rpt]
 file delete $congestion
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 # The detailed router clears a few congested places, and its markers decide
 puts "eco: [count_markers $congestion] congested places after global route"
 
-# Route the changed nets
-# With nothing changed the routed wires stand as they are.
-if {[llength $touched]} {
+# Route every signal net again from the new guides
+# With the old wires left in place, the detailed router of this OpenROAD ran into 2.8 million
+# markers in its first pass and crashed, so every signal wire is taken up. With nothing changed
+# the routed wires stand as they are.
+if {[dict size $touched]} {
+  set wires 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
+  }
+  puts "eco: took up the wires of $wires nets"
   set_thread_count $flow(route_threads)
-  detailed_route -output_drc [file join $build reports 9_eco_drc.rpt] -verbose 1
+  set drc [file join $build reports 9_eco_drc.rpt]
+  file delete $drc
+  detailed_route -output_drc $drc -verbose 1
+  puts "eco: [count_markers $drc] violations after detailed route"
 }
 
 # Fill the rows again
