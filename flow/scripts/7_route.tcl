@@ -69,8 +69,7 @@ save_stage 7_route
 write_def [file join $build 7_route.def]
 
 # Time the extracted layout
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_corners 7_route
 report_stage 7_route
 report_corners 7_route
 report_tree 7_route_clock

@@ -13,18 +13,9 @@ write_verilog [file join $build 6_final.v]
 # Its supply pins are the 16 um bump pads on M9 that the power grid stage draws.
 write_abstract_lef -bloat_occupied_layers [file join $build 6_final.lef]
 
-# Extract the routed wires
+# Extract the routed wires and time each corner on its own copy
 # The kit has one set of extraction rules, so both corners' files hold the same parasitics.
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner {slow fast} {
-  write_spef [file join $build 6_final_$corner.spef]
-}
-
-# Time each corner on its own parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $build 6_final_$corner.spef]
-}
+file copy -force [extract_corners 6_final_slow] [file join $build 6_final_fast.spef]
 report_stage 6_final
 report_corners 6_final
 report_tree 6_final_clock

@@ -6,8 +6,7 @@ load_clocked_stage 7_route
 set block [ord::get_db_block]
 
 # Time the routed wires
-define_process_corner -ext_model_index 0 rcx
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_corners 9_1_routed
 report_stage 9_1_routed
 report_corners 9_1_routed
 
@@ -96,6 +95,6 @@ check_placement -verbose
 save_stage 9_eco
 
 # Time the result
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_corners 9_eco
 report_stage 9_eco
 report_corners 9_eco

@@ -65,3 +65,23 @@ proc count_markers {path} {
   close $file
   return $count
 }
+
+# Extract the routed wires and time each corner on them
+# Extracted parasitics annotated in the session reach only one of the two corners, which left
+# setup 150 ps better and hold 30 ps worse at SS than the same wires read back from a SPEF. So
+# the wires go out to a SPEF and come back for each corner. The kit has one set of extraction
+# rules, so both corners read the same file.
+proc extract_corners {name} {
+  global build platform
+  if {![info exists ::rcx_corner]} {
+    define_process_corner -ext_model_index 0 rcx
+    set ::rcx_corner 1
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file join $build $name.spef]
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  return $spef
+}
