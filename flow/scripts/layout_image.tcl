@@ -6,13 +6,14 @@ set picture [file join $build layout_full.png]
 read_db $database
 set block [ord::get_db_block]
 
-# Take the row rails and signal wires out of this session's copy
-# The picture then shows the SRAMs, cells, straps, bump pads and pins. Nothing is written back.
+# Take the power straps and signal wires out of this session's copy
+# The dense grid above M4 hides the cells, so the picture shows the SRAMs, cells, bump pads and
+# pins only. Nothing is written back.
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] in {M1 M2}} {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M9" || [$box getDX] != [$box getDY]} {
           odb::dbSBox_destroy $box
         }
       }
