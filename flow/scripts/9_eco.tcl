@@ -16,10 +16,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup, then hold, on the extracted wires
+# Route globally afresh
+# The guides in the database are the detailed router's, which are no whole tree for every net,
+# and the resizer stopped on one of them (RSZ-0074). A fresh global route gives every net a tree
+# for the resizer's estimates of the nets it changes; unchanged nets keep their extracted wires.
 remove_fillers
 set_route_adjustments
+global_route -congestion_iterations 50 -allow_congestion
+
+# Repair slew and capacitance, setup, then hold
+# Extracted wires left a few long nets over the slew limit that the estimate at global route
+# did not show.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $flow(setup_margin) -skip_pin_swap
 repair_timing -hold -hold_margin $flow(route_hold_margin)
 
