@@ -11,6 +11,11 @@ T4   r03     clock tree      -758.2  -758.8  +11.9    n/a       n/a  12,991    9
 G1   r05     global route    n/a     n/a     n/a      0         n/a  12,991    94,078
 G5   r05     detailed route  -43.1   -236.7  -13.6    0         0    13,008    94,278
 R6   r04     placement       +18.8   0       +9.1     0.10      n/a  12,057    84,930
+R7   r07     placement       +18.8   0       +9.1     0.10      n/a  12,057    84,930
+T5   r07     clock tree      +4.5    0       +6.8     n/a       n/a  12,983    93,923
+G7   r07     global route    -59.2   -569.4  +3.6     0         n/a  13,000    94,113
+D7   r07     detailed route  n/a     n/a     n/a      0         0    13,000    94,113
+F1   r07     final, no ECO   -37.1   -356.1  +3.9     0         0    13,000    94,113
 ===  ======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 T3 and T4 were built on the R5 placement, whose one failing path (the reset

@@ -1,6 +1,6 @@
-==================================
+===================================
 P0 to P5: power grid for the IR map
-==================================
+===================================
 
 These runs rebuilt the power grid on a copy of the T4 tree database (R5
 placement, with its tree and hold buffers) and ran the own IR map

@@ -7,51 +7,66 @@ header, encrypts the payload with AES-GCM (128-bit and 256-bit keys), writes the
 in the ASAP7 kit at 1.0625 GHz (941 ps), with twelve SRAMs, a three-unit AES
 ring, a 32-bit digit-serial GHASH multiplier and a power grid fed from bumps.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-**Status: not signed off.** The RTL, the bench and the models are complete,
-and the design is placed at 941 ps with the planned clock tree built. Routing,
-GDS and the whole sign-off run come next. The picture shows the placed design
-with its tree, SRAMs, power straps and bump pads (T3).
+**Status: not signed off.** The first full pass (run F1, RTL of commit
+18949cd) went from synthesis to GDS, and the whole `signoff` run in both modes
+at SS, TT and FF ended in SIGNOFF FAIL. Of its 28 checks 23 passed and 5
+failed, each listed in `signoff/pending`: setup by 37.1 ps at SS, six pins
+over the slew limit, the maximum width of M9, the comparison with the RTL and
+the missing record. The RTL is frozen since commit dc14f89 (`runs/r08_rtl_freeze.rst`).
+The picture shows F1 with its SRAMs, cells, bump pads and pins; the power
+straps are left out of it.
 
 ## Targets and results
 
-Figures come from the runs named beside them. `runs/` has each run's record.
-"Before routing" figures use placement or tree estimates, not extracted
-parasitics, and the IR figures rest on estimated activity.
+Figures come from the runs named beside them; `runs/` has each run's record.
+F1 is the routed and extracted design of commit 18949cd, judged by the whole
+sign-off run and by the project's own checks on its final database and SPEF.
+The IR map at 1.25 times peak rests on estimated activity.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, slack at least 0 | +18.8 ps after placement, ideal clocks | R6, placement of commit 9009906 |
-| Hold at SS and FF | slack at least 0 | +9.1 ps after placement | R6 |
-| Throughput, peak AES-256 workload | at most 4.7 cycles a block | 4.668 | bench test=workload, commit ebb5093 |
-| Throughput, AES-128 workload | near 4.0 | 4.048 | bench test=workload128, commit ebb5093 |
-| clk_core insertion at SS | at most 350 ps | 338 ps, before routing | T4 (runs/r03) |
-| clk_core skew at SS | at most 80 ps | 70.5 ps, before routing | T4 (runs/r03) |
-| SLVT share | at most 28% of cells | 9.5% | own check on the T3 tree |
-| Starting utilization | 46%, about 1.3:1 | 46.9%, 252.72 x 194.40 um core | own check on the R5 floorplan |
-| Static IR at 1.25 times peak | at most 3% a rail | 11.3% VDD, 10.7% VSS (fails) | own check on the T3 tree, estimate |
-| Static IR at workload power | at most 2.4% | not run yet | |
-| Bench, coverage | every run passes, 90% lines and branches | 12 of 12, 99.2% lines, 98.4% branches | `make test`, commit ebb5093 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make test`, commit ebb5093 |
-| Sign-off | SIGNOFF PASS | not run yet | |
+| Core clock at SS, setup | 941 ps, slack at least 0 | -37.1 ps, 28 endpoints (fails) | F1, `signoff` slack |
+| Hold at SS and FF, both modes | slack at least 0 | +3.9 ps | F1, `signoff` slack |
+| Slew | Liberty's and the SDC's limits | 6 pins over at SS (fails) | F1, `signoff` electrical |
+| Throughput, peak AES-256 workload | at most 4.7 cycles a block | 4.668 | F1, `signoff` bench and goals |
+| Throughput, AES-128 workload | near 4.0 | 4.048 | F1, `signoff` bench |
+| clk_core insertion at SS | at most 350 ps | 296.7 ps | F1, own clock tree check, extracted |
+| clk_core skew at SS | at most 80 ps | 60.8 ps | F1, own clock tree check, extracted |
+| SLVT share | at most 28% of cells | 9.5% | F1, own check |
+| Starting utilization | 46%, about 1.3:1 | 46.9% (46.2% with the frozen RTL), 252.72 x 194.40 um core | own check on the F1 floorplan |
+| Die area | outline at freeze | 51,079.0 um2, 257.04 x 198.72 um | `runs/r08_rtl_freeze.rst` |
+| Static IR at 1.25 times peak | at most 3% a rail | 2.27% VDD, 2.43% VSS | F1, own IR map |
+| Static IR at workload power | at most 2.4% | 1.83% at 87.3 mW | F1, `signoff` ir and power |
+| Routing | no marker, no open or short | 0 | F1, `signoff` routing |
+| DRC | no marker beyond the stock ones | 26 markers of M9.W.5 (fails) | F1, `signoff` drc |
+| LVS | every pin on its net | passes | F1, `signoff` lvs |
+| Gate simulation | bench on both netlists | 24 of 24 | F1, `signoff` gatesim |
+| Comparison with the RTL | proved | fails on F1 (names), passes on the frozen RTL's netlist | F1 and `runs/r08_rtl_freeze.rst` |
+| Bench, coverage | every run passes, 90% lines and branches | 16 of 16 items, 99.2% lines, 98.4% branches | F1, `signoff` bench and coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | F1, `signoff` mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | F1 |
 
 ## Open items
 
-- The power grid misses the 3% IR target at 1.25 times peak power by a factor
-  of about four (own check, estimated activity). The straps between the bump
-  rows need to be widened or doubled.
-- No whole sign-off run has been made yet, so nothing beyond the function
-  checks and the early run has been judged by `signoff`.
-- Hold repair after the tree adds about 7,500 buffers, most for the SRAM inputs
-  and the scan paths between quadrants.
+- Setup misses by 37.1 ps at SS in F1, which was finished without the ECO
+  stage. On the same routed database the ECO stage's repair reached +2 ps
+  before its detailed route was stopped, so the next pass runs it in full.
+- Six pins exceed the slew limit after extraction. The ECO stage now repairs
+  slew on the extracted wires.
+- The 16 um bump pads and the M9 straps break the deck's 2 um maximum width
+  of M9. Pads and straps of 2 um fingers pass that rule, but the first such
+  grid raised the IR map at 1.25 times peak to 3.5%, over its 3% limit.
 - Two cases of the second review stay open: a stalled connection can hold the
   pool entries it posted beyond its active record, and a segment cut on m_axis
   by a core reset has no tlast (see `doc/design_review.rst`, S2 and S6).
 - Two pieces of logic cannot be reached from the ports, so no bench case can
   show them needed: the data stage's wait on an open write-back of the same
   connection, and the ingress oversize flag's effect on the first-beat capture
-  (see `tb/README.rst`).
+  (see `tb/README.rst`). The mutant that survives is in the second.
+- The sign-off run of F1 was made in a separate checkout of its commit, where
+  `lock` had no locked copy to compare with; `make test` runs `lock` on main.
 
 ## What you need
 
