@@ -77,6 +77,29 @@ clocks       clock slew 48.3 ps, port skew within budget, 12,590 clock pins
 gatesim      24 of 24 runs on both netlists
 ===========  ======================================================================
 
+The worst setup path at SS, from sign-off's ``timing/func/SS/setup.rpt``
+(times in ns, clock buffers shortened):
+
+.. code-block:: text
+
+   Startpoint: u_aes_ring.g_unit[0].u_round.g_key_sbox[2].u_sbox.high_reg[2]$_DFFE_PP_
+   Endpoint:   u_aes_ring.g_entry[0].data[21]$_DFF_P_
+   Fanout  Cap fF   Slew     Delay    Time
+                                      0.2791 ^ ...high_reg[2]$_DFFE_PP_/CLK
+     9     7.4476   0.1011   0.1028   0.3819 ^ ...high_reg[2]$_DFFE_PP_/QN (SDFHx1)
+     ...   nine gates of the S-box output and the ring's entry mux
+     2    21.9769   0.1904   0.0689   0.8293 v _095915_/Y (AO21x1)
+     1     0.9726   0.0235   0.1554   0.9847 ^ _095916_/Y (XOR2x2)
+     9    19.0510   0.0879   0.0586   1.0433 v _095917_/Y (XNOR2x2)
+     1     0.6412   0.0229   0.1070   1.1503 v _096939_/Y (AO222x2)
+   capture clock through the entry's clock gate   1.1546
+   uncertainty -0.0300, reconvergence +0.0091, setup -0.0204
+                                       -0.0371   slack (VIOLATED)
+
+An AO21x1 drives 22 fF of extracted wire with a 0.19 ns slew, and the XOR2
+after it takes 155 ps. Upsizing that driver, as the ECO stage's repair does,
+closes most of the miss.
+
 The own checks on F1's final database and SPEF, from ``make checks`` and
 ``make checks-fails`` in the same checkout, all passed and each failed on its
 bad input: clock tree (insertion 296.7 ps, skew 60.8 ps at SS, 220.7 ps and
