@@ -33,4 +33,7 @@ P0   r06     first grid, T4 tree                         71.3    67.1
 P2   r06     wide M9 beside the pads, M8 every 5 um, T4  33.3    38.7
 P5   r06     P2 with denser M5, M6 and M7, T4            12.4    16.5
 P6   r06     P5 grid in the flow, T5 tree                14.2    15.4
+F1   r07     P5 grid, routed and extracted F1            14.3    15.3
+P7   r06     M9 in 2 um fingers, T4                      21.9    21.0
+P8   r06     P7 with M8 every 4 um and bars on M9, T4    20.6    18.9
 ===  ======  ==========================================  ======  ======

@@ -45,6 +45,27 @@ P6 is the IR map of the flow with this grid, after the clock tree (T5, commit
 a8fe304), from ``make checks``: 14.2 mV (2.25%) on VDD and 15.4 mV (2.44%) on
 VSS at 113.55 mW. It passes.
 
+Fingers of 2 um
+===============
+
+Sign-off's DRC of run F1 found the 16 um pads and the 14.2 um M9 straps wider
+than the deck's 2 um maximum for M9 (M9.W.5). Two further grids, built the same
+way on the T4 database, drew M9 as fingers of 2 um with gaps of 1.04 um:
+
+====  =============================================================  ========  ========
+Run   Grid                                                            VDD mV    VSS mV
+====  =============================================================  ========  ========
+P7    P5 with each strap as five fingers and each pad as five           21.9      21.0
+      fingers over its M8 pair, without the joints on M9
+P8    P7 with M8 every 4 um and four 2 um bars from each pad to         20.6      18.9
+      the nearest finger of its net
+====  =============================================================  ========  ========
+
+Neither passes. P8's worst VDD places are over the ingress logic just north
+of the payload buffer and key SRAMs, and its worst VSS places in the
+south-east corner, the farthest from the VSS bump rows. These grids are not in
+the flow; ``flow/scripts/power_grid.tcl`` still draws P5's.
+
 What was not checked
 ====================
 
