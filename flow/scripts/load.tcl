@@ -93,6 +93,7 @@ proc save_stage {name} {
 }
 
 # Print a short timing and size summary
+# Cells and their area leave out SRAMs, taps and fillers.
 proc report_stage {name} {
   global build
   set block [ord::get_db_block]
@@ -100,7 +101,7 @@ proc report_stage {name} {
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     incr cells
