@@ -16,6 +16,11 @@ T5   r07     clock tree      +4.5    0       +6.8     n/a       n/a  12,983    9
 G7   r07     global route    -59.2   -569.4  +3.6     0         n/a  13,000    94,113
 D7   r07     detailed route  n/a     n/a     n/a      0         0    13,000    94,113
 F1   r07     final, no ECO   -37.1   -356.1  +3.9     0         0    13,000    94,113
+R8   r09     placement       +19.5   0       +9.3     0.10      n/a  12,084    83,919
+T6   r09     clock tree      -12.7   -28.0   +11.8    n/a       n/a  12,993    92,740
+G8   r09     global route    -42.4   -363.7  -2.6     0         n/a  13,020    93,049
+D8   r09     detailed route  -26.4   -263.3  -10.2    0         0    13,020    93,049
+F2   r09     final, one ECO  -6.3    -32.2   +7.1     0         0    13,034    93,239
 ===  ======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 T3 and T4 were built on the R5 placement, whose one failing path (the reset
@@ -34,6 +39,7 @@ P2   r06     wide M9 beside the pads, M8 every 5 um, T4  33.3    38.7
 P5   r06     P2 with denser M5, M6 and M7, T4            12.4    16.5
 P6   r06     P5 grid in the flow, T5 tree                14.2    15.4
 F1   r07     P5 grid, routed and extracted F1            14.3    15.3
+F2   r09     P5 grid, routed and extracted F2            19.4    15.9
 P7   r06     M9 in 2 um fingers, T4                      21.9    21.0
 P8   r06     P7 with M8 every 4 um and bars on M9, T4    20.6    18.9
 ===  ======  ==========================================  ======  ======

@@ -7,57 +7,65 @@ header, encrypts the payload with AES-GCM (128-bit and 256-bit keys), writes the
 in the ASAP7 kit at 1.0625 GHz (941 ps), with twelve SRAMs, a three-unit AES
 ring, a 32-bit digit-serial GHASH multiplier and a power grid fed from bumps.
 
-![Routed layout](runs/layout.png)
+![Routed layout of F2](runs/layout.png)
 
-**Status: not signed off.** The first full pass (run F1, RTL of commit
-18949cd) went from synthesis to GDS, and the whole `signoff` run in both modes
-at SS, TT and FF ended in SIGNOFF FAIL. Of its 28 checks 23 passed and 5
-failed, each listed in `signoff/pending`: setup by 37.1 ps at SS, six pins
-over the slew limit, the maximum width of M9, the comparison with the RTL and
-the missing record. The RTL is frozen since commit dc14f89 (`runs/r08_rtl_freeze.rst`).
-The picture shows F1 with its SRAMs, cells, bump pads and pins; the power
-straps are left out of it.
+**Status: not signed off.** The RTL is frozen since commit dc14f89
+(`runs/r08_rtl_freeze.rst`). Run F2 took the frozen RTL from synthesis through
+the ECO stage to GDS, and the whole `signoff` run in both modes at SS, TT and
+FF ended in SIGNOFF FAIL on three checks, each in `signoff/pending`: setup by
+6.3 ps at SS, two pins over the slew limit, and the maximum width of M9. Two
+of the project's own checks also fail on F2, clock skew by 0.8 ps and the IR
+map at 1.25 times peak by 0.18 points. The first full pass, F1, is recorded in
+`runs/r07_first_full_pass.rst`. The picture shows F2 with its SRAMs, cells,
+bump pads and pins; the power straps are left out of it.
 
 ## Targets and results
 
 Figures come from the runs named beside them; `runs/` has each run's record.
-F1 is the routed and extracted design of commit 18949cd, judged by the whole
-sign-off run and by the project's own checks on its final database and SPEF.
-The IR map at 1.25 times peak rests on estimated activity.
+F2 is the routed and extracted design of the frozen RTL (flow of commit
+396d165), judged by the whole sign-off run and by the project's own checks on
+its final database and SPEF. The IR map at 1.25 times peak rests on estimated
+activity.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, slack at least 0 | -37.1 ps, 28 endpoints (fails) | F1, `signoff` slack |
-| Hold at SS and FF, both modes | slack at least 0 | +3.9 ps | F1, `signoff` slack |
-| Slew | Liberty's and the SDC's limits | 6 pins over at SS (fails) | F1, `signoff` electrical |
-| Throughput, peak AES-256 workload | at most 4.7 cycles a block | 4.668 | F1, `signoff` bench and goals |
-| Throughput, AES-128 workload | near 4.0 | 4.048 | F1, `signoff` bench |
-| clk_core insertion at SS | at most 350 ps | 296.7 ps | F1, own clock tree check, extracted |
-| clk_core skew at SS | at most 80 ps | 60.8 ps | F1, own clock tree check, extracted |
-| SLVT share | at most 28% of cells | 9.5% | F1, own check |
-| Starting utilization | 46%, about 1.3:1 | 46.9% (46.2% with the frozen RTL), 252.72 x 194.40 um core | own check on the F1 floorplan |
+| Core clock at SS, setup | 941 ps, slack at least 0 | -6.3 ps, 10 endpoints (fails) | F2, `signoff` slack |
+| Hold at SS and FF, both modes | slack at least 0 | +7.1 ps | F2, `signoff` slack |
+| Slew | Liberty's and the SDC's limits | 2 pins over at SS (fails) | F2, `signoff` electrical |
+| Throughput, peak AES-256 workload | at most 4.7 cycles a block | 4.668 | F2, `signoff` bench and goals |
+| Throughput, AES-128 workload | near 4.0 | 4.048 | F2, `signoff` bench |
+| clk_core insertion at SS | at most 350 ps | 316.0 ps | F2, own clock tree check, extracted |
+| clk_core skew at SS | at most 80 ps | 80.8 ps (fails) | F2, own clock tree check, extracted |
+| SLVT share | at most 28% of cells | 8.8% | F2, own check |
+| Starting utilization | 46%, about 1.3:1 | 46.7%, 252.72 x 194.40 um core | own check on the F2 floorplan |
 | Die area | outline at freeze | 51,079.0 um2, 257.04 x 198.72 um | `runs/r08_rtl_freeze.rst` |
-| Static IR at 1.25 times peak | at most 3% a rail | 2.27% VDD, 2.43% VSS | F1, own IR map |
-| Static IR at workload power | at most 2.4% | 1.83% at 87.3 mW | F1, `signoff` ir and power |
-| Routing | no marker, no open or short | 0 | F1, `signoff` routing |
-| DRC | no marker beyond the stock ones | 26 markers of M9.W.5 (fails) | F1, `signoff` drc |
-| LVS | every pin on its net | passes | F1, `signoff` lvs |
-| Gate simulation | bench on both netlists | 24 of 24 | F1, `signoff` gatesim |
-| Comparison with the RTL | proved | fails on F1 (names), passes on the frozen RTL's netlist | F1 and `runs/r08_rtl_freeze.rst` |
-| Bench, coverage | every run passes, 90% lines and branches | 16 of 16 items, 99.2% lines, 98.4% branches | F1, `signoff` bench and coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | F1, `signoff` mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | F1 |
+| Static IR at 1.25 times peak | at most 3% a rail | 3.08% VDD (fails), 2.52% VSS | F2, own IR map |
+| Static IR at workload power | at most 2.4% | see `runs/r09_frozen_pass.rst` | F2, `signoff` ir and power |
+| Routing | no marker, no open or short | see `runs/r09_frozen_pass.rst` | F2, `signoff` routing |
+| DRC | no marker beyond the stock ones | 25 markers of M9.W.5 (fails) | F2, `signoff` drc |
+| LVS | every pin on its net | passes | F2, `signoff` lvs |
+| Gate simulation | bench on both netlists | 24 of 24 | F2, `signoff` gatesim |
+| Comparison with the RTL | proved | passes | F2, `signoff` rtl and equiv |
+| Bench, coverage | every run passes, 90% lines and branches | 16 of 16 items, 99.2% lines, 98.4% branches | F2, `signoff` bench and coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | F2, `signoff` mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | F2 |
 
 ## Open items
 
-- Setup misses by 37.1 ps at SS in F1, which was finished without the ECO
-  stage. On the same routed database the ECO stage's repair reached +2 ps
-  before its detailed route was stopped, so the next pass runs it in full.
-- Six pins exceed the slew limit after extraction. The ECO stage now repairs
-  slew on the extracted wires.
+- Setup misses by 6.3 ps at SS on 10 endpoints after one ECO round. The round
+  met setup at its own estimate, and the full re-route that follows it lost
+  the margin. A second round, or some setup margin in the first, comes next.
+- Two pins exceed the slew limit on the wires that the ECO stage re-routed.
 - The 16 um bump pads and the M9 straps break the deck's 2 um maximum width
-  of M9. Pads and straps of 2 um fingers pass that rule, but the first such
-  grid raised the IR map at 1.25 times peak to 3.5%, over its 3% limit.
+  of M9. Grids of 2 um fingers meet that rule, but their IR map at 1.25 times
+  peak reached 3.3% on the trial database (`runs/r06_power_grid.rst`, P8).
+- The IR map at 1.25 times peak gives 3.08% on VDD in F2, at cells in the first
+  row north of the payload buffer and key SRAMs. F1, with another placement,
+  gave 2.27%.
+- F2's clock tree has 80.8 ps of skew at SS, 0.8 ps over the limit, where F1's
+  had 60.8 ps.
+- The ECO stage takes up and routes every signal wire, about an hour, because
+  the detailed router of this OpenROAD failed with the old wires in place.
 - Two cases of the second review stay open: a stalled connection can hold the
   pool entries it posted beyond its active record, and a segment cut on m_axis
   by a core reset has no tlast (see `doc/design_review.rst`, S2 and S6).
@@ -65,8 +73,6 @@ The IR map at 1.25 times peak rests on estimated activity.
   show them needed: the data stage's wait on an open write-back of the same
   connection, and the ingress oversize flag's effect on the first-beat capture
   (see `tb/README.rst`). The mutant that survives is in the second.
-- The sign-off run of F1 was made in a separate checkout of its commit, where
-  `lock` had no locked copy to compare with; `make test` runs `lock` on main.
 
 ## What you need
 
