@@ -9,16 +9,16 @@ ECO stage included, and then through the whole sign-off run with eight jobs.
 Synthesis to the final database
 ===============================
 
-=====  ==============  =======  ========  ======  ======  =======  =======
-Run    Stage           Cells    Cell um2  WNS ps  TNS ps  Hold ps  Minutes
-=====  ==============  =======  ========  ======  ======  =======  =======
-R8     placement       83,919   12,083.8  +19.5   0       +9.3     19
-T6     clock tree      92,740   12,992.6  -12.7   -28.0   +11.8    5
-G8     global route    92,740   12,992.6  -117.1  -13,145 -22.3    3
-G8     repair          93,049   13,020.0  -42.4   -363.7  -2.6     25
-D8     detailed route  93,049   13,020.0  -26.4   -263.3  -10.2    52
-E3     ECO             93,239   13,034.4  -6.3    -32.2   +7.1     70
-=====  ==============  =======  ========  ======  ======  =======  =======
+=====  ==============  =======  ========  ======  =======  =======  =======
+Run    Stage           Cells    Cell um2  WNS ps  TNS ps   Hold ps  Minutes
+=====  ==============  =======  ========  ======  =======  =======  =======
+R8     placement       83,919   12,083.8  +19.5   0        +9.3     19
+T6     clock tree      92,740   12,992.6  -12.7   -28.0    +11.8    5
+G8     global route    92,740   12,992.6  -117.1  -13,145  -22.3    3
+G8     repair          93,049   13,020.0  -42.4   -363.7   -2.6     25
+D8     detailed route  93,049   13,020.0  -26.4   -263.3   -10.2    52
+E3     ECO             93,239   13,034.4  -6.3    -32.2    +7.1     70
+=====  ==============  =======  ========  ======  =======  =======  =======
 
 Synthesis gave 84,473 cells and 22,722.0 um2. D8 and E3 are timed on the
 extracted wires read back from a SPEF for each corner; the others on
