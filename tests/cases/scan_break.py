@@ -9,7 +9,7 @@ import sys
 # "enable" its scan enable is tied low, so it captures functional data and only the shift shows it.
 mode, source, target = sys.argv[1:4]
 text = open(source).read()
-flops = list(re.finditer(r"SDFHx\d_ASAP7_75t_\w+ (\S+) \((.*?)\);", text, re.S))
+flops = list(re.finditer(r"SDFHx\d_ASAP7_75t_\w+\s+(\S+)\s+\((.*?)\);", text, re.S))
 victim = flops[len(flops) // 2]
 if mode == "input":
     donor = flops[len(flops) // 2 + 1]

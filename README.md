@@ -12,8 +12,10 @@ ring, a 32-bit digit-serial GHASH multiplier and a power grid fed from bumps.
 **Status: not signed off.** The RTL is frozen since commit dc14f89
 (`runs/r08_rtl_freeze.rst`). Run F2 took the frozen RTL from synthesis through
 the ECO stage to GDS, and the whole `signoff` run in both modes at SS, TT and
-FF ended in SIGNOFF FAIL on three checks, each in `signoff/pending`: setup by
-6.3 ps at SS, two pins over the slew limit, and the maximum width of M9. Two
+FF ended in SIGNOFF FAIL. Four checks miss, each in `signoff/pending`: setup
+by 6.3 ps at SS, two pins over the slew limit, clock slew at 53 pins, and the
+maximum width of M9. `rtl` and `record` failed in that run only on rows of the
+pending list that F2 no longer needed; both rows are removed. Two
 of the project's own checks also fail on F2, clock skew by 0.8 ps and the IR
 map at 1.25 times peak by 0.18 points. The first full pass, F1, is recorded in
 `runs/r07_first_full_pass.rst`. The picture shows F2 with its SRAMs, cells,
@@ -40,8 +42,9 @@ activity.
 | Starting utilization | 46%, about 1.3:1 | 46.7%, 252.72 x 194.40 um core | own check on the F2 floorplan |
 | Die area | outline at freeze | 51,079.0 um2, 257.04 x 198.72 um | `runs/r08_rtl_freeze.rst` |
 | Static IR at 1.25 times peak | at most 3% a rail | 3.08% VDD (fails), 2.52% VSS | F2, own IR map |
-| Static IR at workload power | at most 2.4% | see `runs/r09_frozen_pass.rst` | F2, `signoff` ir and power |
-| Routing | no marker, no open or short | see `runs/r09_frozen_pass.rst` | F2, `signoff` routing |
+| Clock slew | at most 60 ps | 140.6 ps at 53 pins at TT (fails) | F2, `signoff` clocks |
+| Static IR at workload power | at most 2.4% | 2.22% VDD, 1.81% VSS at 86.9 mW | F2, `signoff` ir and power |
+| Routing | no marker, no open or short | 0 | F2, `signoff` routing |
 | DRC | no marker beyond the stock ones | 25 markers of M9.W.5 (fails) | F2, `signoff` drc |
 | LVS | every pin on its net | passes | F2, `signoff` lvs |
 | Gate simulation | bench on both netlists | 24 of 24 | F2, `signoff` gatesim |
@@ -55,7 +58,9 @@ activity.
 - Setup misses by 6.3 ps at SS on 10 endpoints after one ECO round. The round
   met setup at its own estimate, and the full re-route that follows it lost
   the margin. A second round, or some setup margin in the first, comes next.
-- Two pins exceed the slew limit on the wires that the ECO stage re-routed.
+- Two pins exceed the slew limit on the wires that the ECO stage re-routed,
+  and 53 clock pins in one branch of the aligner exceed the 60 ps clock slew
+  at TT (140.6 ps), which F1 met (48.3 ps).
 - The 16 um bump pads and the M9 straps break the deck's 2 um maximum width
   of M9. Grids of 2 um fingers meet that rule, but their IR map at 1.25 times
   peak reached 3.3% on the trial database (`runs/r06_power_grid.rst`, P8).
