@@ -43,3 +43,7 @@ F2   r09     P5 grid, routed and extracted F2            19.4    15.9
 P7   r06     M9 in 2 um fingers, T4                      21.9    21.0
 P8   r06     P7 with M8 every 4 um and bars on M9, T4    20.6    18.9
 ===  ======  ==========================================  ======  ======
+
+``runs/signoff.csv`` holds the main figures of the latest whole sign-off run.
+``signoff run signoff/markeb_txf.toml --record`` writes it (run F2), and later
+whole runs compare their figures with it.
