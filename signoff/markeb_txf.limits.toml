@@ -5,8 +5,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 instances with three round units. The bar is
-# twice that, since synthesis settings alone move the count by half.
+# The first plan put the block at about 50,000 instances with three round
+# units. The first synthesis of the whole RTL gave about 84,000 cells, and the
+# plan was corrected to that count. The bar stays at 100,000, with the
+# command's own allowance above it.
 cells = 100000
 
 [limits]
@@ -91,3 +93,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 4.7
+
+# Outline at RTL freeze: core 252.72 x 194.40 um at 46% starting utilization,
+# about 1.3:1, in a die of 257.04 x 198.72 um.
+[[goal]]
+figure = "die_area_um2"
+max = 51079.0
