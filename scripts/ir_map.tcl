@@ -77,7 +77,9 @@ puts "ir_map: clocks [expr {$::clock_tree_built ? "propagated through the tree" 
 # Read the functional constraints and parasitics
 read_sdc [file join $project_root constraints markeb_txf_func.sdc]
 source $platform/setRC.tcl
-# Give M8 and M9 the resistance that sign-off takes for them
+# Give M8 and M9 the resistance that sign-off's IR analysis takes for them
+# The extraction rules give 8.4e-3 and 8.9e-3, which the flow's timing uses, so the map is a
+# little pessimistic on those two layers.
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
@@ -209,64 +211,75 @@ foreach {inst powers} $instance_power {
 }
 
 # Write the bump sites of each rail
-# Bumps stand at (25 + 50i, 25 + 50j) um from the die's lower-left corner, VDD on even rows
-# and VSS on odd rows, each a 16 um square on M9.
+# Bumps stand at (25 + 50i, 25 + 50j) um from the die's lower-left corner, each a pad of
+# 16 um on M9. Each rail's sites are read from its pins, and every site must hold exactly one
+# pad, so that a grid drawn with a bump missing or moved fails here.
 set die [$block getDieArea]
 set die_x [expr {double([$die xMin]) / $dbu}]
 set die_y [expr {double([$die yMin]) / $dbu}]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
+set sites {}
+for {set row 0} {$flow(bump_offset) + $row * $flow(bump_pitch) < $die_height} {incr row} {
+  for {set column 0} {$flow(bump_offset) + $column * $flow(bump_pitch) < $die_width} {incr column} {
+    dict set sites $row,$column ""
+  }
+}
 foreach net {VDD VSS} {
-
-  # Note the rail's M9 shapes, to find each bump's landing
-  set landings {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend landings [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach bterm [[$block findNet $net] getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[[$box getTechLayer] getName] eq "M9"} {
-          lappend landings [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-
   set sources($net) [file join $output ir_bumps_$net.txt]
   set file [open $sources($net) w]
   set count 0
-  for {set row 0} {$flow(bump_offset) + $row * $flow(bump_pitch) < $die_height} {incr row} {
-    if {($row % 2 == 0) != ($net eq "VDD")} {
-      continue
-    }
-    for {set column 0} {$flow(bump_offset) + $column * $flow(bump_pitch) < $die_width} {incr column} {
-      set x [expr {$die_x + $flow(bump_offset) + $column * $flow(bump_pitch)}]
-      set y [expr {$die_y + $flow(bump_offset) + $row * $flow(bump_pitch)}]
-      puts $file "$x,$y,$flow(bump_size),[expr {$net eq "VDD" ? $supply : 0.0}]"
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
 
-      # Refuse a bump with no M9 of its rail under it
-      set half [expr {$flow(bump_size) / 2 * $dbu}]
-      set landed 0
-      foreach landing $landings {
-        lassign $landing x0 y0 x1 y1
-        if {$x0 < $x * $dbu + $half && $x1 > $x * $dbu - $half && $y0 < $y * $dbu + $half && $y1 > $y * $dbu - $half} {
-          set landed 1
-          break
+      # Find the pad's extent on M9
+      set pad {}
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          continue
+        }
+        if {![llength $pad]} {
+          set pad [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          lassign $pad x0 y0 x1 y1
+          set pad [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
         }
       }
-      if {!$landed} {
-        fail "no $net shape on M9 under the bump at ($x, $y) um"
+      if {![llength $pad]} {
+        fail "a $net pin has no shape on M9"
       }
+      lassign $pad x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2.0 / $dbu - $die_x}]
+      set y [expr {($y0 + $y1) / 2.0 / $dbu - $die_y}]
+
+      # Match the pad to its site
+      set column [expr {round(($x - $flow(bump_offset)) / $flow(bump_pitch))}]
+      set row [expr {round(($y - $flow(bump_offset)) / $flow(bump_pitch))}]
+      set site_x [expr {$flow(bump_offset) + $column * $flow(bump_pitch)}]
+      set site_y [expr {$flow(bump_offset) + $row * $flow(bump_pitch)}]
+      if {![dict exists $sites $row,$column] || abs($x - $site_x) > 0.01 || abs($y - $site_y) > 0.01} {
+        fail [format "the %s pad at (%.3f, %.3f) um is on no bump site" $net $x $y]
+      }
+      if {[dict get $sites $row,$column] ne ""} {
+        fail "the bump site at ($site_x, $site_y) um holds a [dict get $sites $row,$column] pad and a $net pad"
+      }
+      dict set sites $row,$column $net
+      if {abs(($x1 - $x0) / double($dbu) - $flow(bump_size)) > 0.01 || abs(($y1 - $y0) / double($dbu) - $flow(bump_size)) > 0.01} {
+        fail "the $net pad at ($site_x, $site_y) um is not $flow(bump_size) um square"
+      }
+      puts $file "[expr {$die_x + $site_x}],[expr {$die_y + $site_y}],$flow(bump_size),[expr {$net eq "VDD" ? $supply : 0.0}]"
       incr count
     }
   }
   close $file
   puts "ir_map: $net fed from $count bumps"
+}
+dict for {site net} $sites {
+  if {$net eq ""} {
+    lassign [split $site ,] row column
+    fail "no pad at the bump site of row $row, column $column"
+  }
 }
 
 # Solve each rail
@@ -316,12 +329,18 @@ foreach net {VDD VSS} {
     if {![info exists map($net,$key)] || $drop > $map($net,$key)} {
       set map($net,$key) $drop
     }
+    if {![info exists worst_at($net)] || $drop > [lindex $worst_at($net) 0]} {
+      set worst_at($net) [list $drop $instance $x $y]
+    }
     incr points
   }
   close $file
   if {$points == 0} {
     fail "no instance voltages for $net in $voltages($net)"
   }
+  lassign $worst_at($net) drop instance x y
+  puts [format "ir_map: %s worst at (%.1f, %.1f) um from the die's lower-left corner, on %s, %.2f mV, %.2f mV under the limit" \
+    $net [expr {$x - $die_x}] [expr {$y - $die_y}] $instance [expr {1e3 * $drop}] [expr {1e3 * ($limit_pct / 100 * $supply - $drop)}]]
 }
 
 # Colour a drop from blue at none to red at the limit
@@ -333,43 +352,39 @@ proc colour {drop limit} {
   return [binary format ccc $red $green $blue]
 }
 
-# Draw VDD on the left and VSS on the right, 4 pixels a bin, north up
-# Red stands for the limit, or for the worst drop where that is higher.
+# Write a picture as a PNG
+proc write_png {path width height pixels} {
+  set file [open $path wb]
+  puts -nonewline $file [binary format H* 89504e470d0a1a0a]
+  foreach {type data} [list IHDR [binary format IIccccc $width $height 8 2 0 0 0] IDAT [zlib compress $pixels] IEND ""] {
+    puts -nonewline $file [binary format I [string length $data]]
+    puts -nonewline $file $type$data
+    puts -nonewline $file [binary format I [zlib crc32 $type$data]]
+  }
+  close $file
+}
+
+# Draw each rail's map, 4 pixels a bin, north up
+# Red stands for the limit, or for the worst drop where that is higher, on both pictures.
 set scale 4
-set gap 8
 set limit_volts [expr {$limit_pct / 100 * $supply}]
 set top [tcl::mathfunc::max $limit_volts $worst(VDD) $worst(VSS)]
-set width [expr {2 * $columns * $scale + $gap}]
-set height [expr {$rows * $scale}]
-set blank [binary format ccc -1 -1 -1]
 set empty [binary format ccc -64 -64 -64]
-set pixels ""
-for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
-  set line [binary format c 0]
-  foreach net {VDD VSS} {
+foreach net {VDD VSS} {
+  set pixels ""
+  for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
+    set line [binary format c 0]
     for {set column 0} {$column < $columns} {incr column} {
       set key $row,$column
       set pixel [expr {[info exists map($net,$key)] ? [colour $map($net,$key) $top] : $empty}]
       append line [string repeat $pixel $scale]
     }
-    if {$net eq "VDD"} {
-      append line [string repeat $blank $gap]
-    }
+    append pixels [string repeat $line $scale]
   }
-  append pixels [string repeat $line $scale]
+  set picture [file join $output ir_map_$net.png]
+  write_png $picture [expr {$columns * $scale}] [expr {$rows * $scale}] $pixels
+  puts "ir_map: wrote $picture (blue for no drop, red for [format %.1f [expr {1e3 * $top}]] mV)"
 }
-
-# Write the picture as a PNG
-set picture [file join $output ir_map.png]
-set file [open $picture wb]
-puts -nonewline $file [binary format H* 89504e470d0a1a0a]
-foreach {type data} [list IHDR [binary format IIccccc $width $height 8 2 0 0 0] IDAT [zlib compress $pixels] IEND ""] {
-  puts -nonewline $file [binary format I [string length $data]]
-  puts -nonewline $file $type$data
-  puts -nonewline $file [binary format I [zlib crc32 $type$data]]
-}
-close $file
-puts "ir_map: wrote $picture (VDD left, VSS right, blue for no drop, red for [format %.1f [expr {1e3 * $top}]] mV)"
 puts "ir_map: wrote $voltages(VDD) and $voltages(VSS)"
 
 # Give the verdict
