@@ -5,11 +5,14 @@ Markeb-TXF design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding below was reproduced from its failing
 case before the plan was changed. Rows R1 to R10 come from the first review,
-and rows S1 to S6 from a second review of the changed plan. S2 and S6 are
-still partly open. Rows M1 to M4 come from model checking the resync and replay
-protocol and the context pipeline, and each changed a host or driver rule. The
-models are described in the specification, section Model checking. Row D1
+and rows S1 to S6 from a second review of the changed plan. S2 and S6 were
+closed by a driver rule and an integration rule, without RTL change. Rows M1
+to M4 come from model checking the resync and replay protocol and the context
+pipeline, and each changed a host or driver rule. The models are described in
+the specification, section Model checking. Row D1
 comes from the peak workload run of the top-level bench.
+Rows P1 to P6 come from a review of the changed power grid, with bumps in a
+checkerboard and every M9 shape drawn as 2 um fingers.
 
 ===  ============================================  ========  ============================================  ==============================
 ID   Failing case                                  Severity  Fix, or reason for none                       Covered by
@@ -75,12 +78,16 @@ S1   A restart while older normal descriptors of   high      Fixed. At the resta
      record start after the restart took a stale             counted as released, and the driver reposts.
      entry with the wrong length.
 
-S2   Thirty-two records posted for connections     medium    Partly fixed. A credit returns when its       test=pool_full
-     that stall filled the pool, so no other                 record becomes active, and a restart needs
-     connection could post and their segments                no pool entry. A stalled connection can
-     timed out.                                              still hold the entries it has posted beyond
-                                                             its active record. A reserved entry per
-                                                             connection is not built. Open.
+S2   Thirty-two records posted for connections     medium    Fixed by a driver rule. A credit returns      test=pool_full, phase with
+     that stall filled the pool, so no other                 when its record becomes active, and a         eight stalled and three
+     connection could post and their segments                restart needs no pool entry. The driver       flowing connections. The run
+     timed out.                                              posts a record's descriptor only with the     fails with +post_ahead=1 and
+                                                             segment that reaches the record's start       +post_ahead=4, a driver that
+                                                             (interface specification, section Descriptor  breaks the rule, as
+                                                             port), so a stalled connection holds no pool  integration_rules.sh in
+                                                             entry beyond its active record. A parked      tests/cases shows.
+                                                             connection holds the entries of segments
+                                                             dropped after its park until its restart.
 
 S3   The asynchronously asserted reset fed         high      Fixed. Two timed flops after the reset        test=resets, the four-state
      synchronous-reset flops directly, so flops              synchronizer give rst, so every flop sees it  reset simulation
@@ -97,12 +104,15 @@ S5   A segment waiting for its descriptor held     high      Fixed. Normal descr
      waited for could not arrive before the                  waiting segment's control state.
      time-out.
 
-S6   A core reset in mid-segment left a partial    medium    Fixed on s_axis: beats are discarded up to    test=resets
-     segment on s_axis and a segment without                 and including the first tlast after the
-     tlast on m_axis.                                        reset. On m_axis the cut segment has no
-                                                             tlast and no abort beat. Open, with the rule
-                                                             that the MAC scheduler's receive side is
-                                                             reset with rst_core_n.
+S6   A core reset in mid-segment left a partial    medium    Fixed by an integration rule (interface       test=resets, core reset in a
+     segment on s_axis and a segment without                 specification, section Resets at the ports).  2,048-byte segment on m_axis,
+     tlast on m_axis.                                        On s_axis, beats are discarded up to and      with the bench's m_axis sink
+                                                             including the first tlast after the reset.    reset by rst_core_n. The run
+                                                             On m_axis the cut segment has no tlast and    fails with +sink_own_reset, as
+                                                             no abort beat, and the MAC scheduler's        the same script shows.
+                                                             receive side is reset with rst_core_n, the
+                                                             reset that both ends of the interface share,
+                                                             so it discards the cut segment.
 
 M1   The host sent a replay before desc_ready had  high      Fixed by a host rule. The replay is sent      test=resync, Murphi resync and
      taken the restart. The replay reached the               only after desc_ready has taken the restart,  replay model
@@ -142,5 +152,60 @@ D2   The first detailed route of the clock tree.   medium    Fixed. The clock ru
      Only markers on M5 after two passes, rising,            route then converged to 0 markers.
      because M5 and M6 allow no width between
      0.024 and 0.12 um (M6 0.032 and 0.16 um).
+
+P1   The bump map against the chip. The            high      Open. The integration notes must give the     the bump map in the
+     architecture's power grid section, R8 and               net of every site (VDD where i + j is even).  integration notes against the
+     the integration notes still give VDD on even            Under MX or R180 every pad changes net.       LEF abstract, which no check
+     bump rows. A chip that assigns its bumps by             Under MY the nets stay but the pads move by   compares yet
+     rows puts VDD on the block's VSS pads at x =            7.04 um, because the margins are 25 and
+     75 and 175 um and VSS on its VDD pads there,            32.04 um. The architecture's power grid
+     eight pads in all.                                      section needs the same change.
+
+P2   R8's case on the checkerboard. Could a pad,   none      No fault. M8 alternates by strap whatever     sign-off grid and ir, the
+     a bar or a strap on M8 or M9 join VDD to                the bump row, each pad has vias only to the   project's IR map at 1.25 times
+     VSS?                                                    two M8 straps of its own net under it, and    peak (V4: 12.5 mV VDD, 12.7 mV
+                                                             its bars reach only the bundle of its net     VSS)
+                                                             beside it. In grid trial V4 no VDD shape
+                                                             overlaps or touches a VSS shape on M7, V7,
+                                                             M8, V8 or M9, no V8 cut meets metal of the
+                                                             other net, and the IR solver finds every
+                                                             shape of each net connected.
+
+P3   The deck's M8, V8 and M9 rules on the finger  none      No fault. The deck on the M7 to M9 supply     sign-off drc of the next full
+     grid: gaps of 1.048 um in a bundle, 1.5 um              shapes of grid trial V4 gives no marker of    run. Not yet checked with
+     in a pad, 1.2 um from pad to bundle and 3.2             any M8, V8 or M9 rule. Its only markers are   signal routing or on the
+     um between bundles, 2 um bars, and V8 arrays            V7.M8.AUX.2, a class that the sign-off DRC    streamed GDS
+     of 17 by 16 cuts.                                       of the first full pass already had. M9.W.5
+                                                             as coded flags only shapes wider than 4 um,
+                                                             although its text and the LEF say 2 um. The
+                                                             2 um fingers meet both.
+
+P4   u_live_ghash_lo (MY) has its 139 M4 pins at   medium    Open. Keep the grid halo at 1 um on the east  detailed route and DRC at the
+     x = 153.60 um. With the grid halo at 0.5 um,            and west sides, where the pins are, and use   pin edge of u_live_ghash_lo,
+     the core's VSS M5 strap (154.30 to 154.42               0.5 um only on the north and south sides,     and the IR map rerun with the
+     um) and VDD strap (154.49 to 154.61 um) run             where the row rails run along the SRAM.       changed halo
+     along the whole pin edge. The VDD strap has             Otherwise show that the route to these pins
+     an M2 to M5 via stack, with M3 and M4                   is clean.
+     landings, on every VDD rail of the first
+     site, 0.9 um from the pins. The 1 um halo
+     cut both straps there.
+
+P5   The plan and the grid script say that no      low       Open. Justify the checkerboard by the         a run record of grid trials V1
+     point of the core is more than about 50 um              measured case. With 2 um fingers and a 0.3    to V4
+     from a bump of either rail, against 75 um               um halo, rows gave 15.5 mV on VDD and 18.8
+     with rows. The core corner near (257, 199)              mV on VSS, 0.1 mV below the limit, and the
+     um is about 80 um from its nearest VDD bump             checkerboard 12.5 and 12.6 mV (grid trials
+     (225, 125), and the corner near (257, 0)                V2 and V3). The fall on VDD from run F2's
+     about 81 um from VSS (225, 75), as with                 19.4 mV comes from the halo, since rows with
+     rows. Inside the core the figures are 50 and            solid M9 and a 0.3 um halo gave 12.4 mV
+     56 um.                                                  (V1).
+
+P6   The IR map gives M8 and M9 0.01 kohm/um and   low       Open. The map is 12 to 19% pessimistic on M8  none yet
+     says that sign-off takes that value, but the            and M9, which is safe, but the two scripts
+     flow takes 8.4e-3 and 8.9e-3 from the                   should take one value and name its source.
+     extraction rules. The IR solver multiplies
+     by the LEF width of 0.04 um, so the map uses
+     0.40 ohm per square where the extraction
+     rules give 0.34 and 0.36.
 
 ===  ============================================  ========  ============================================  ==============================

@@ -211,12 +211,31 @@ record. The block does not check L. A descriptor with L outside 17 to 16,640
 gives undefined records on its connection until the next restart, and leaves
 other connections unaffected.
 
+Post a record's normal descriptor only when you hand the segmentation engine
+the segment that reaches the record's start, that is, the segment that holds
+the record's first header byte. Post it just before that segment. The segment
+waits at a record start for up to DESC_TIMEOUT core cycles, so the descriptor
+of a later record start in the same segment may follow it within that time,
+for example while you wait for a credit. A connection whose segments stop, for
+example while its TCP send window is closed, then holds no pool entry. Its
+active record is kept in live state, and none of its later records has been
+posted, so all 32 entries stay with the connections that are sending. If you
+post records as they are written instead, connections that stall can fill the
+pool, and the segments of every other connection then wait for their
+descriptors until they time out.
+
+Entries posted for records whose segments the block drops stay in the pool
+until a restart of the connection discards them. A parked connection therefore
+holds the entries of the records that start in segments sent after its park,
+until you answer its resync.
+
 Post the normal descriptors of a connection in the order in which their
 records appear on its stream. Across connections, post them in the order in
-which you hand the records' data to the segmentation engine. All connections
-use the one pool and its 32 credits. If you post another connection's later
-records first, they can fill the pool while a segment waits for its own
-record's descriptor, and that segment then waits until its time-out.
+which you hand over the segments that reach the records' starts. All
+connections use the one pool and its 32 credits. If you post another
+connection's later records first, they can fill the pool while a segment waits
+for its own record's descriptor, and that segment then waits until its
+time-out.
 
 Resync port
 ===========
@@ -385,13 +404,34 @@ both               Each has the effect above. The first access after both is
                    acknowledged only after the live clear.
 =================  ==============================================================
 
-Integrate the block so that the MAC scheduler's receive side is reset with
-``rst_core_n``, because a segment cut by the core reset has no tlast. After
-every core reset, power-up included, and before the first real segment, hand
-the segmentation engine a short segment for a disabled connection, for example
-one beat on a connection whose enable bit is 0, so that the discard of beats up
-to the first tlast consumes it. Otherwise the first real segment is lost and
-its connection parks until you answer the resync with a restart.
+Stream partners and the core reset
+----------------------------------
+
+Both ends of an AXI4-Stream interface share one reset, ARESETn (AMBA AXI4-Stream
+Protocol Specification, section Clock and reset). For ``m_axis`` that reset is
+``rst_core_n``. The segmentation engine's side of ``s_axis`` need not be reset
+with it, because the block recovers on its own input with the engine's help.
+The integration must follow these two rules.
+
+#. Reset the MAC scheduler's receive side of ``m_axis`` with ``rst_core_n``.
+   While ``rst_core_n`` is low, the receive side discards the beats of any
+   segment that has not reached tlast. It releases its reset on ``clk_core``
+   and is out of reset no later than 256 ``clk_core`` cycles after
+   ``rst_core_n`` rises, or holds ``m_axis_tready`` low until it is.
+#. After every core reset, power-up included, and before the first real
+   segment, hand the segmentation engine a short segment for a disabled
+   connection, for example one beat on a connection whose enable bit is 0.
+
+A segment that is leaving on ``m_axis`` when the core reset falls stops without
+tlast or abort beat, and the block never sends the rest of it. A receive side
+on a reset of its own would join the cut segment's beats to those of the next
+segment and pass them on as one segment. ``m_axis_tvalid`` stays low from the
+fall of ``rst_core_n`` until at least 256 cycles after its rise, which gives the
+receive side's own reset synchronizer that time. On ``s_axis`` the block
+discards beats up to and including the first tlast, and the short segment of
+the second rule is what the discard consumes. Without it, the first real
+segment is lost and its connection parks until you answer the resync with a
+restart.
 
 Where requests meet
 =====================
@@ -463,10 +503,20 @@ Where requests meet
    * - A normal descriptor that finds the pool full
      - It is accepted and dropped, DESC_DROPPED counts it, and RELEASED does
        not. A restart descriptor takes no pool entry and is not affected.
+   * - A connection whose segments stop while others keep sending
+     - With its descriptors posted as the section Descriptor port asks, it
+       holds no pool entry. Its active record stays in live state, and the
+       other connections keep all 32 entries. Records posted ahead of its
+       segments hold their entries until its segments reach them or a restart
+       discards them.
    * - A resync raised while resync_ready is low
      - resync_valid stays high with the same data. A second resync waits in
        the block behind it. With two held, the block takes no further segment
        until the first transfers. No resync is lost.
+   * - A core reset while a segment leaves on m_axis
+     - The segment stops without tlast or abort beat and is not sent again.
+       The MAC scheduler's receive side, reset with ``rst_core_n``, discards
+       the beats it has received of it.
    * - The first segment after a core reset, power-up included
      - Ingress discards beats up to and including the first tlast. Without a
        short segment for a disabled connection sent first, the first real

@@ -49,8 +49,9 @@ ciphertext byte, after that record's payload blocks.
 Descriptors and the posted-record pool
 ======================================
 
-The driver posts a descriptor for every record before it hands the record's
-data to the segmentation engine. A normal descriptor carries only the
+The driver posts a record's descriptor just before it hands the segmentation
+engine the segment that reaches the record's start, and not earlier, so a
+stalled connection holds no pool entry. A normal descriptor carries only the
 connection and L, because TLS 1.3 gives every record the same outer type and
 version and the record sequence number only counts up. A restart descriptor
 also carries the TCP sequence number of the record's first header byte and the
@@ -84,7 +85,7 @@ for the next record and is framed under the wrong record.
 
 The driver posts the descriptors of one connection in the order in which the
 records appear on its stream. Across connections it posts them in the order in
-which it hands the records' data to the segmentation engine. All connections
+which it hands over those segments. All connections
 use the one pool and its 32 credits, so posts of another connection's later
 records can fill the pool while a segment waits for its own record's
 descriptor. That segment then waits until its time-out.
@@ -736,22 +737,28 @@ Power grid
 
 Supply comes from bumps on a 50 um pitch over the whole block. Sites are at
 (25 + 50i, 25 + 50j) um from the die's lower-left corner, so the 257.04 x
-198.72 um die has five columns (x = 25 to 225) and four rows (y = 25 to 175). VDD is on
-rows with j even (y = 25 and 125) and VSS on rows with j odd (y = 75 and 175),
-so each rail's bumps are 50 um apart along their row. There are ten VDD and
-ten VSS bumps. Each bump is a 16 um square M9 pad in the LEF abstract, and
-sign-off feeds the grid over those pads.
+198.72 um die has five columns (x = 25 to 225) and four rows (y = 25 to 175).
+The nets form a checkerboard: VDD where i + j is even and VSS where it is odd,
+so every bump row and every bump column holds both rails. There are ten VDD
+and ten VSS bumps. Each bump is a 16 um square M9 pad in the LEF abstract,
+drawn as five fingers of 2 um, and sign-off feeds the grid over those pads.
+
+The deck allows M9 and M8 at most 2 um wide, so no shape on those layers is
+wider. Nets never share a strap: M8 alternates by strap, and each pad is
+joined by vias only to the M8 straps of its own net under it.
 
 ==========  ===========  ==================================================
 Layer       Direction    Use
 ==========  ===========  ==================================================
-M9          vertical     bump pads, and two straps of 14.2 um in each gap
-                         between bump columns, VDD on the west side and
-                         VSS on the east side, each joined on M9 to the
-                         pads of its net beside it
-M8          horizontal   straps of 1.92 um every 5 um in alternating nets,
-                         except that the pair under a bump row is in the
-                         row's net and joined to its pads
+M9          vertical     bump pads of five 2 um fingers, and two bundles of
+                         five 2 um fingers (14.2 um overall) in each gap
+                         between bump columns, fewer in the part of a gap
+                         at the core's edge, VDD on the west side and
+                         VSS on the east side, each joined on M9 by four
+                         2 um bars to the pads of its net beside it
+M8          horizontal   straps of 1.92 um every 4 um in alternating nets,
+                         6 um apart where two bump periods meet, joined to
+                         the pad above them where the net matches
 M7          vertical     tie-downs from M8 to M6, a strap a net every 10 um
 M6          horizontal   tie-downs from M7 to M5, a strap a net every 5.4 um
 M5          vertical     straps to the rails, 0.12 um wide, a strap a net
@@ -760,11 +767,15 @@ M5          vertical     straps to the rails, 0.12 um wide, a strap a net
 M2, M1      horizontal   cell rails along every row
 ==========  ===========  ==================================================
 
-A rail's own bump rows stand 100 um apart, so the current between them crosses
-on the M9 straps, and M8 spreads it sideways within 5 um of any point. The
-lower straps stay thin, so that they take few tracks over the AES ring, which
-is congestion-bound, and are dense instead, because the channels between the
-SRAMs are as dense as any logic.
+With both rails in every bump row, current no longer crosses a row of the
+other rail's bumps to reach its own, and the worst drops of the two rails
+became equal in the trials (runs table, V3 and V4).
+M9 carries current along the columns and M8 across them. The lower straps stay
+thin, so that they take few tracks over the AES ring, which is congestion-bound,
+and are dense instead, because the channels between the SRAMs are as dense as
+any logic. The core grid stops 0.5 um above and below each SRAM, inside the
+1 um placement halo, so that the first row beside an SRAM gets its vias to
+M5, and 1 um from its sides, where its pins are.
 
 The limit is 3% of the supply on each rail at 1.25 times the peak-workload
 power. The project's analysis takes the slow corner's 0.63 V, the lowest
@@ -946,8 +957,8 @@ is covered by a testbench run.
    * - With segments A, B, B, a driver that posts both B records first fills
        the pool, and A's segment waits for ever.
      - context pipeline model with posts in any order
-     - The driver posts in the order in which it hands the records' data to
-       the segmentation engine.
+     - The driver posts in the order in which it hands over the segments
+       that reach the records' starts.
      - test=pool_full
 
 Two changes that look like faults pass. Without the data stage's forwarding the

@@ -133,6 +133,8 @@ module markeb_txf_tb;
   bit finishing = 0;
   bit verbose = 0;
   bit skip_flush = 0;
+  int post_ahead = 0;
+  bit sink_own_reset = 0;
   int flushes_discarded = 0;
   int flushes_dropped = 0;
 
@@ -161,6 +163,8 @@ module markeb_txf_tb;
              test_name, errors, segments_checked, beats_checked, resyncs_checked, core_cycle);
     $display("flush segments: %0d taken by the discard, %0d dropped as a disabled connection's", flushes_discarded,
              flushes_dropped);
+    $display("m_axis sink: %0d segments kept, %0d ended by the abort beat and discarded, %0d partial segments cleared by rst_core_n",
+             sink_kept, sink_aborts, sink_cleared);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -290,6 +294,11 @@ module markeb_txf_tb;
   bit credit_wait = 0;
   longint descriptors_accepted = 0;
 
+  // Pool account by connection: normal descriptors posted, less record starts in segments that left m_axis.
+  // A restart clears it, so it is exact only for a connection with no segment in flight at its restart.
+  int posted_by_conn [256];
+  int starts_by_conn [256];
+
   always @(posedge clk_core) begin
     bit transferred;
     transferred = desc_valid && desc_ready;
@@ -299,7 +308,13 @@ module markeb_txf_tb;
       if (verbose) $display("descriptor %0d: conn %0d restart %0d L %0d", desc_item.index, desc_item.data[7:0],
                             desc_item.data[8], desc_item.data[30:16]);
       desc_done = desc_item.index + 1;
-      if (desc_item.normal) normal_posted++;
+      if (desc_item.normal) begin
+        normal_posted++;
+        posted_by_conn[desc_item.data[7:0]]++;
+      end else begin
+        posted_by_conn[desc_item.data[7:0]] = 0;
+        starts_by_conn[desc_item.data[7:0]] = 0;
+      end
       desc_busy = 0;
     end
     if (!desc_valid || transferred) begin
@@ -343,6 +358,12 @@ module markeb_txf_tb;
   logic [7:0] m_id_before;
   logic [31:0] m_user_before;
 
+  // Segment that the checker saw end on this edge
+  bit ended = 0;
+  int ended_beats = 0;
+  logic [7:0] ended_tid;
+  logic [31:0] ended_tuser;
+
   function automatic void check_beat(logic [127:0] data, logic [15:0] keep, bit last, logic [7:0] id,
                                      logic [31:0] user);
     int remaining;
@@ -374,6 +395,7 @@ module markeb_txf_tb;
       if (m_beat == 0) fail("abort beat without a beat before it");
       aborts_checked++;
       segments_checked++;
+      starts_by_conn[m_current.conn] += m_current.starts;
       segment_last_cycle[m_current.index] = core_cycle;
       segment_bytes[m_current.index] = 16 * m_beat;
       m_current = null;
@@ -408,15 +430,60 @@ module markeb_txf_tb;
     if (last) begin
       if (m_current.aborted) fail("aborted segment ended with data in its last beat");
       segments_checked++;
+      starts_by_conn[m_current.conn] += m_current.starts;
+      ended = 1;
+      ended_beats = m_beat;
+      ended_tid = 8'(m_current.conn);
+      ended_tuser = m_current.seq;
       segment_last_cycle[m_current.index] = core_cycle;
       segment_bytes[m_current.index] = m_current.data.size();
       m_current = null;
     end
   endfunction
 
+  // MAC scheduler receive side
+
+  int sink_beats = 0;
+  logic [7:0] sink_tid;
+  logic [31:0] sink_tuser;
+  longint sink_kept = 0;
+  longint sink_aborts = 0;
+  longint sink_cleared = 0;
+
+  // Collect one beat, keep a segment at tlast and discard one that ends with the abort beat
+  function automatic void sink_beat(logic [15:0] keep, bit last, logic [7:0] id, logic [31:0] user);
+    if (sink_beats == 0) begin
+      sink_tid = id;
+      sink_tuser = user;
+    end
+    sink_beats++;
+    if (!last) return;
+    if (keep == 16'h0000) begin
+      sink_aborts++;
+    end else begin
+      sink_kept++;
+      if (!ended || sink_beats != ended_beats || sink_tid != ended_tid || sink_tuser != ended_tuser) begin
+        fail($sformatf("m_axis sink kept a segment of %0d beats from tid %0d tuser %h, but the segment that ended had %0d from tid %0d tuser %h",
+                       sink_beats, sink_tid, sink_tuser, ended_beats, ended_tid, ended_tuser));
+      end
+    end
+    sink_beats = 0;
+  endfunction
+
   always @(posedge clk_core) begin
     bit transferred;
     transferred = m_axis_tvalid && m_axis_tready;
+
+    // Reset the sink with rst_core_n, the reset that both ends of m_axis share.
+    // +sink_own_reset leaves it out, as a receive side on a reset of its own would be.
+    if (!rst_core_n && !sink_own_reset) begin
+      if (sink_beats > 0) begin
+        sink_cleared++;
+        $display("m_axis sink: rst_core_n clears %0d beats of a segment of tid %0d tuser %h", sink_beats, sink_tid,
+                 sink_tuser);
+      end
+      sink_beats = 0;
+    end
 
     // Hold the beat stable until it transfers
     if (checks_armed && rst_core_n && m_valid_before && !m_ready_before) begin
@@ -436,7 +503,9 @@ module markeb_txf_tb;
 
     if (transferred && checks_armed) begin
       last_progress = core_cycle;
+      ended = 0;
       check_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser);
+      sink_beat(m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser);
     end
     if (m_ready_percent >= 100) m_axis_tready <= 1;
     else m_axis_tready <= (noise() % 100 < m_ready_percent);
@@ -661,7 +730,10 @@ module markeb_txf_tb;
         // Read again when a register reset cut the access
         reg_access(0, ADDR_RELEASED, '0, released, aborted_released);
         reg_access(0, ADDR_DESC_DROPPED, '0, dropped, aborted_dropped);
-        if (normal_posted == base && !aborted_released && !aborted_dropped) credits_returned = released + dropped;
+        if (normal_posted == base && !aborted_released && !aborted_dropped) begin
+          credits_returned = released + dropped;
+          if (normal_posted - credits_returned >= 32) note_pool_shortage();
+        end
       end
     end
   end
@@ -986,6 +1058,10 @@ module markeb_txf_tb;
     normal_posted = '0;
     credits_returned = '0;
     credit_wait = 0;
+    foreach (posted_by_conn[c]) begin
+      posted_by_conn[c] = 0;
+      starts_by_conn[c] = 0;
+    end
     foreach (streams[i]) begin
       streams[i].posted = 0;
       streams[i].restart_barrier = 0;
@@ -1747,6 +1823,200 @@ module markeb_txf_tb;
     check_all();
   endtask
 
+  // Stalled connections
+
+  int stalled_conns [$];
+  bit stall_watch = 0;
+  bit starve_reported = 0;
+  int credit_waits = 0;
+  int credit_wait_length = 0;
+  int longest_credit_wait = 0;
+  int credit_shortages = 0;
+
+  // Pool entries held by a connection, by the account
+  function automatic int held_entries(int conn);
+    return posted_by_conn[conn] - starts_by_conn[conn];
+  endfunction
+
+  function automatic int stalled_held();
+    int total = 0;
+    foreach (stalled_conns[i]) total += held_entries(stalled_conns[i]);
+    return total;
+  endfunction
+
+  // Measure the driver's credit waits
+  always @(posedge clk_core) begin
+    if (!stall_watch || !credit_wait) begin
+      credit_wait_length = 0;
+    end else begin
+      if (credit_wait_length == 0) credit_waits++;
+      credit_wait_length++;
+      if (credit_wait_length > longest_credit_wait) longest_credit_wait = credit_wait_length;
+    end
+  end
+
+  // A fresh read of RELEASED found no credit: fail it while stalled connections hold pool entries
+  function automatic void note_pool_shortage();
+    if (!stall_watch) return;
+    credit_shortages++;
+    if (stalled_held() > 0 && !starve_reported) begin
+      starve_reported = 1;
+      fail($sformatf("a flowing connection's descriptor finds no pool credit while the stalled connections hold %0d entries",
+                     stalled_held()));
+    end
+  endfunction
+
+  // Length of a segment that stops the stream at a place: 0 right before a record start, 1 in a record's
+  // header, 2 in its payload, 3 in its tag
+  function automatic int bytes_to_stall(connection_stream st, int place);
+    plan_to(st, st.send_offset + 6000);
+    for (int index = st.record_at(st.send_offset) + 1; index < st.records.size(); index++) begin
+      stream_record r = st.records[index];
+      longint target;
+      case (place)
+        0: target = r.start;
+        1: target = r.start + 1 + $urandom_range(3);
+        2: target = r.start + 5 + $urandom_range(r.length - 17);
+        default: target = r.finish() - 1 - $urandom_range(14);
+      endcase
+      if (target > st.send_offset && target - st.send_offset <= MAX_SEGMENT) return int'(target - st.send_offset);
+    end
+    return 0;
+  endfunction
+
+  // Check that the stalled connections hold no pool entry and that the pool holds none for them
+  task automatic check_stalled_pool(connection_stream stalled [$]);
+    logic [31:0] status;
+    foreach (stalled[i]) begin
+      connection_model m = model.conns[stalled[i].conn];
+      int held = held_entries(stalled[i].conn);
+      if (m.current == null) begin
+        $display("pool_full: stalled connection %0d is idle, %0d pool entries", stalled[i].conn, held);
+      end else begin
+        $display("pool_full: stalled connection %0d is active at offset %0d of L = %0d, %0d pool entries",
+                 stalled[i].conn, m.offset, m.current.length, held);
+      end
+      if (held == 1) fail($sformatf("stalled connection %0d holds 1 pool entry beyond its active record", stalled[i].conn));
+      if (held > 1 || held < 0) begin
+        fail($sformatf("stalled connection %0d holds %0d pool entries beyond its active record", stalled[i].conn, held));
+      end
+      check_live(stalled[i].conn);
+    end
+    reg_read(ADDR_STATUS, status);
+    if (status[6:1] != 0) fail($sformatf("the pool holds %0d entries with only stalled connections left", status[6:1]));
+  endtask
+
+  // Sample the pool while the flowing connections run
+  task automatic sample_pool(connection_stream flowing [$], ref bit running, output int samples,
+                             output int most_used, output int most_bound);
+    samples = 0;
+    most_used = 0;
+    most_bound = 0;
+    while (running) begin
+      logic [31:0] status;
+      int left = 0;
+      int posted = 0;
+      int used;
+      foreach (flowing[i]) left += starts_by_conn[flowing[i].conn];
+      reg_read(ADDR_STATUS, status);
+      foreach (flowing[i]) posted += posted_by_conn[flowing[i].conn];
+      used = int'(status[6:1]);
+      if (used > posted - left) begin
+        fail($sformatf("the pool holds %0d entries while the flowing connections account for at most %0d", used,
+                       posted - left));
+      end
+      samples++;
+      if (used > most_used) most_used = used;
+      if (posted - left > most_bound) most_bound = posted - left;
+      repeat (300) @(posedge clk_core);
+    end
+  endtask
+
+  // Eight connections stall while three keep flowing. The driver posts a record's descriptor only with the
+  // segment that reaches the record's start; +post_ahead=N makes it post N more records of each stalled
+  // connection, as a driver that posts records when they are written would.
+  task automatic test_stalled();
+    connection_stream flowing [$];
+    connection_stream stalled [$];
+    connection_stream st;
+    bit running;
+    int samples;
+    int most_used;
+    int most_bound;
+    string places [4] = '{"right before a record start", "in a record's header", "in a record's payload",
+                          "in a record's tag"};
+    $display("pool_full: eight stalled connections beside three flowing ones");
+    streams.delete();
+    for (int i = 0; i < 8; i++) begin
+      make_stream(110 + i, i % 2, st, 17, (i < 2) ? 60 : 3000);
+      stalled.push_back(st);
+    end
+    for (int i = 0; i < 3; i++) begin
+      make_stream(120 + i, i % 2, st, 100, 3000);
+      flowing.push_back(st);
+    end
+    run_traffic(24, SIZE_MIXED, 4);
+
+    // Stop each stalled connection at its place, short records over several record starts
+    foreach (stalled[i]) begin
+      int place = i % 4;
+      int bytes;
+      if (i < 2) void'(send_segment(stalled[i], 1448));
+      bytes = bytes_to_stall(stalled[i], place);
+      while (bytes == 0) begin
+        void'(send_segment(stalled[i], 1448));
+        bytes = bytes_to_stall(stalled[i], place);
+      end
+      expect_outcome(send_segment(stalled[i], bytes), SEGMENT_SENT, "last segment before the stall");
+      stalled_conns.push_back(stalled[i].conn);
+      $display("pool_full: connection %0d stalls %s", stalled[i].conn, places[place]);
+      plan_to(stalled[i], stalled[i].send_offset + 8000);
+    end
+
+    // Post records ahead of their segments, against the rule, when asked to
+    if (post_ahead > 0) begin
+      $display("pool_full: the driver posts %0d records ahead on each stalled connection", post_ahead);
+      foreach (stalled[i]) begin
+        for (int k = 0; k < post_ahead; k++) begin
+          void'(push_normal(stalled[i].conn, stalled[i].records[stalled[i].posted].length));
+          stalled[i].posted++;
+        end
+      end
+    end
+    drain(50);
+    stall_watch = 1;
+    check_stalled_pool(stalled);
+
+    // Run the flowing connections and sample the pool
+    $display("pool_full: flowing connections run while the others stall");
+    running = 1;
+    fork
+      begin
+        for (int n = 0; n < 100; n++) begin
+          connection_stream pick = flowing[$urandom_range(flowing.size() - 1)];
+          expect_outcome(send_segment(pick, pick_bytes(pick, SIZE_MIXED)), SEGMENT_SENT, "segment of a flowing connection");
+          pace(4);
+        end
+        drain(50);
+        running = 0;
+      end
+      sample_pool(flowing, running, samples, most_used, most_bound);
+    join
+    $display("pool_full: %0d samples of STATUS, at most %0d pool entries in use, flowing account at most %0d", samples,
+             most_used, most_bound);
+    $display("pool_full: %0d credit waits of the descriptor driver, the longest %0d cycles, %0d reads of RELEASED with no credit",
+             credit_waits, longest_credit_wait, credit_shortages);
+    check_stalled_pool(stalled);
+    stall_watch = 0;
+
+    // Resume the stalled connections
+    $display("pool_full: the stalled connections resume");
+    foreach (stalled[i]) streams.push_back(stalled[i]);
+    run_traffic(30, SIZE_MIXED, 4);
+    check_all();
+    stalled_conns.delete();
+  endtask
+
   task automatic test_pool_full();
     connection_stream p;
     connection_stream q;
@@ -1824,6 +2094,7 @@ module markeb_txf_tb;
     recover(t, missed);
     run_traffic(20, SIZE_MIXED, 4);
     check_all();
+    test_stalled();
   endtask
 
   // Assert both resets or one of them, hold each for its minimum length
@@ -1897,6 +2168,25 @@ module markeb_txf_tb;
       for (int i = 0; i < 4; i++) expect_reg(ADDR_CTX_DATA0 + 12'(i), data[i], "CTX_DATA kept through the core reset");
       run_traffic(30, SIZE_MIXED, 4);
       check_all();
+    end
+
+    // Cut a 2,048-byte segment on m_axis with a core reset alone
+    begin
+      connection_stream cut = streams[0];
+      longint cleared = sink_cleared;
+      int target;
+      int beats_before = 8 + $urandom_range(100);
+      $display("resets: core reset alone after beat %0d of a 2,048-byte segment on m_axis", beats_before);
+      drain(20);
+      expect_outcome(send_segment(cut, MAX_SEGMENT), SEGMENT_SENT, "segment cut by the core reset");
+      target = model.segments_expected - 1;
+      while (!(m_current != null && m_current.index == target && m_beat >= beats_before)) @(posedge clk_core);
+      reset_both(1, 0);
+      restart_streams_after_reset();
+      wait_core_ready();
+      run_traffic(20, SIZE_MIXED, 4);
+      check_all();
+      if (sink_cleared == cleared) fail("the core reset cut no segment that the m_axis sink held");
     end
 
     // Register reset alone in each phase of the handshake, traffic running
@@ -1993,6 +2283,8 @@ module markeb_txf_tb;
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
     skip_flush = $test$plusargs("skip_flush");
+    sink_own_reset = $test$plusargs("sink_own_reset");
+    if (!$value$plusargs("post_ahead=%d", post_ahead)) post_ahead = 0;
     byte_salt = $urandom;
     noise_state = $urandom | 32'h1;
     model = new();

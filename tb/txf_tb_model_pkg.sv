@@ -112,6 +112,7 @@ package txf_tb_model_pkg;
     byte_t data [$];
     bit aborted;
     int index;
+    int starts;
   endclass
 
   // Live state of one connection
@@ -273,12 +274,13 @@ package txf_tb_model_pkg;
     endfunction
 
     // Push the bytes that left before a time-out as an aborted segment
-    function void push_abort(int conn, logic [31:0] seq, ref byte_t data [$], input int sent_bytes);
+    function void push_abort(int conn, logic [31:0] seq, ref byte_t data [$], input int sent_bytes, int starts);
       expected_segment e;
       if (sent_bytes < 16) return;
       e = new();
       e.conn = conn;
       e.seq = seq;
+      e.starts = starts;
       for (int i = 0; i < (sent_bytes / 16) * 16; i++) e.data.push_back(data[i]);
       e.aborted = 1;
       e.index = segments_expected++;
@@ -299,6 +301,7 @@ package txf_tb_model_pkg;
       int saved_offset;
       logic [63:0] saved_recseq;
       logic [15:0] saved_finished;
+      int starts = 0;
 
       // Drop oversize and disabled
       if (bytes > MAX_SEGMENT || !statics[conn].enable) begin
@@ -353,7 +356,7 @@ package txf_tb_model_pkg;
             m.recseq = saved_recseq;
             m.finished = saved_finished;
             count_drop(conn);
-            if (send) push_abort(conn, seq, data, position);
+            if (send) push_abort(conn, seq, data, position, starts);
             if (cut_by_restart) return SEGMENT_CUT;
             m.state = STATE_PARKED;
             raise_resync(conn, 1, replay, seq);
@@ -362,6 +365,7 @@ package txf_tb_model_pkg;
           m.current = new(conn, seq + 32'(position), m.pool.pop_front(), m.recseq, statics[conn]);
           pool_total--;
           released++;
+          starts++;
           m.offset = 0;
         end
         take = 5 + m.current.length - m.offset;
@@ -387,6 +391,7 @@ package txf_tb_model_pkg;
         e.data = data;
         e.aborted = 0;
         e.index = segments_expected++;
+        e.starts = starts;
         expected_out.push_back(e);
         return SEGMENT_SENT;
       end

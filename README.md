@@ -71,9 +71,6 @@ activity.
   had 60.8 ps.
 - The ECO stage takes up and routes every signal wire, about an hour, because
   the detailed router of this OpenROAD failed with the old wires in place.
-- Two cases of the second review stay open: a stalled connection can hold the
-  pool entries it posted beyond its active record, and a segment cut on m_axis
-  by a core reset has no tlast (see `doc/design_review.rst`, S2 and S6).
 - Two pieces of logic cannot be reached from the ports, so no bench case can
   show them needed: the data stage's wait on an open write-back of the same
   connection, and the ingress oversize flag's effect on the first-beat capture
