@@ -5,13 +5,15 @@ SHELL := /bin/bash
 THREADS ?= 6
 CONFIG := signoff/markeb_txf.toml
 
-.PHONY: all test ci-function ci-layout ci-stage ci-early ci-floorplan signoff reset-xcheck reset-xcheck-fails unit clean
+.PHONY: all test ci-function ci-layout ci-stage ci-early ci-floorplan signoff reset-xcheck reset-xcheck-fails bench-rules-fails unit clean
 
 all: test
 
 include mk/flow.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/handoff.mk
+include mk/formal.mk
 
 # Run the function checks and the layout checks side by side
 test:
@@ -28,9 +30,10 @@ test:
 	echo "test: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Check the bench, coverage and mutants
+# Check the bench, coverage and mutants, and prove the unreachable logic
 ci-function:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(MAKE) --no-print-directory formal
 
 # Place the design and hold it to its constraints and floorplan
 ci-layout: ci-stage ci-early ci-floorplan
@@ -67,11 +70,12 @@ ci-floorplan: $(FLOW_BUILD)/5_place.odb
 	@grep "FAIL pins/s_axis_tdata" $(FLOW_BUILD)/cases/move_pin.log
 	@echo "ci: check_floorplan failed on the moved pin, as it must"
 
-# Sign off the whole design: the flow to GDS, the sign-off command and the own checks
+# Sign off the whole design: the flow to GDS, the hand-off views, the sign-off command and the own checks
 signoff: flow-final
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/markeb_txf || status=1; \
-	$(MAKE) --no-print-directory -k checks checks-fails reset-xcheck reset-xcheck-fails || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-fails reset-xcheck reset-xcheck-fails formal bench-rules-fails || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see above"; fi; \
 	exit $$status
 
@@ -93,9 +97,13 @@ reset-xcheck-fails:
 	@tail -n 2 $(XCHECK_FAIL_BUILD)/check.log | grep -qx "XCHECK FAIL"
 	@echo "reset-xcheck: failed on desc_ready without its reset value, as it must"
 
+# Fail the bench on a driver that posts ahead and on an m_axis receiver with a reset of its own
+bench-rules-fails:
+	BUILD=$(CURDIR)/build/integration/rules sh tests/cases/integration_rules.sh
+
 # Run the unit tests
 unit:
 	for test in tests/unit/*/run.sh; do bash $$test; done
 
 clean:
-	rm -rf build/flow build/signoff build/logs
+	rm -rf build/flow build/handoff build/signoff build/logs

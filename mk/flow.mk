@@ -88,21 +88,9 @@ $(eval $(call flow_stage,eco,9_eco,9_eco))
 $(eval $(call flow_stage,finish,6_final,8_finish))
 
 # Views written with the final database
-FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final,.def .v .lef _slow.spef _fast.spef)
+FINAL_VIEWS = $(addprefix $(FLOW_BUILD)/6_final,.def .v _slow.spef _fast.spef)
 $(FINAL_VIEWS): $(FLOW_BUILD)/6_final.odb
 	@test -f $@
-
-# Hand-off constraints, one session a mode
-$(FLOW_BUILD)/6_final_func.sdc $(FLOW_BUILD)/6_final_shift.sdc: $(FLOW_BUILD)/6_final_%.sdc: \
-    $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final_slow.spef flow/scripts/8_sdc.tcl $(CONSTRAINTS) constraints/markeb_txf_shift.sdc
-	FINISH_MODE=$* $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(FLOW_BUILD)/logs/8_sdc_$*.log flow/scripts/8_sdc.tcl
-$(FLOW_BUILD)/6_final_model.sdc: $(FLOW_BUILD)/6_final_func.sdc
-	@test -f $@
-
-# Timing models, one session a corner
-$(FLOW_BUILD)/6_final_slow.lib $(FLOW_BUILD)/6_final_fast.lib: $(FLOW_BUILD)/6_final_%.lib: \
-    $(FLOW_BUILD)/6_final_model.sdc $(FLOW_BUILD)/6_final_%.spef flow/scripts/8_model.tcl
-	FINISH_CORNER=$* $(OPENROAD) -no_init -exit -threads $(NUM_CORES) -log $(FLOW_BUILD)/logs/8_model_$*.log flow/scripts/8_model.tcl
 
 # GDS
 # KLayout reads the LEF paths of its technology file from the DEF's folder, so the technology
@@ -126,8 +114,8 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/markeb_txf.ly
 	@echo "flow: wrote $@"
 
 # Everything to the final database, GDS and views
-flow-final: $(FLOW_BUILD)/6_final.odb $(FINAL_VIEWS) $(FLOW_BUILD)/6_final.gds \
-  $(FLOW_BUILD)/6_final_func.sdc $(FLOW_BUILD)/6_final_shift.sdc $(FLOW_BUILD)/6_final_slow.lib $(FLOW_BUILD)/6_final_fast.lib
+# The hand-off views are made by mk/handoff.mk.
+flow-final: $(FLOW_BUILD)/6_final.odb $(FINAL_VIEWS) $(FLOW_BUILD)/6_final.gds
 
 # Layout picture, of the final database unless IMAGE_STAGE names another stage
 # OpenROAD draws it without a display.

@@ -15,6 +15,15 @@ sdc = ["constraints/markeb_txf_func.sdc"]
 name = "shift"
 sdc = ["constraints/markeb_txf_shift.sdc"]
 
+# Hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/markeb_txf.lef"
+built = "build/handoff/markeb_txf.lef"
+
+[[rebuilt]]
+committed = "views/markeb_txf_*.lib"
+built = "build/handoff/markeb_txf_*.lib"
+
 [[macro]]
 name = "fakeram_256x128"
 

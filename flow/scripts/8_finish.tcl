@@ -1,4 +1,4 @@
-# Markeb-TXF final database and hand-off views
+# Markeb-TXF final database
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] clocked.tcl]
@@ -8,10 +8,6 @@ load_clocked_stage 9_eco
 save_stage 6_final
 write_def [file join $build 6_final.def]
 write_verilog [file join $build 6_final.v]
-
-# Write the abstract
-# Its supply pins are the 16 um bump pads on M9 that the power grid stage draws.
-write_abstract_lef -bloat_occupied_layers [file join $build 6_final.lef]
 
 # Extract the routed wires and time each corner on its own copy
 # The kit has one set of extraction rules, so both corners' files hold the same parasitics.

@@ -26,12 +26,12 @@ proc read_views {{lefs 1} {corners {slow fast}}} {
   read_libraries $corners
 }
 
-# Liberty at both corners
+# Liberty at the given corners
 proc read_libraries {corners} {
   global platform
   define_corners {*}$corners
   foreach corner $corners {
-    set tag [dict get {slow SS fast FF} $corner]
+    set tag [dict get {slow SS typical TT fast FF} $corner]
     foreach flavor {LVT RVT SLVT} {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_${tag}_nldm_211120.lib.gz
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_${tag}_nldm_220122.lib.gz
@@ -39,7 +39,7 @@ proc read_libraries {corners} {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_${tag}_nldm_211120.lib.gz
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${tag}_nldm_220123.lib
     }
-    # SRAMs have one typical view, used at both corners
+    # SRAMs have one typical view, used at every corner
     read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
     read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
   }
