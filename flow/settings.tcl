@@ -60,7 +60,8 @@ set flow(scan_exclude_modules) {txf_sync txf_reset_sync}
 
 # Placement and repair
 set flow(place_density) 0.62
-set flow(setup_margin) 0.0
+# Setup margin at placement in ps, against what the clock tree's skew takes
+set flow(setup_margin) 10.0
 set flow(hold_margin) 10
 set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 

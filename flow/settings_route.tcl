@@ -12,10 +12,21 @@ set flow(clock_leaf_buffer) BUFx12f_ASAP7_75t_SL
 set flow(clock_ndr_layers) {M5 M6}
 # Buffers between the east side buffer and the clock gates
 set flow(gate_stages) 2
+# Gates with more registers than this hang one stage nearer the root
+set flow(gate_early_registers) 160
+# Furthest a leaf buffer's sink may stand from it, in um
+set flow(leaf_reach) 30.0
 set flow(insertion_limit) 350
 set flow(skew_limit) 80
 
-# Repair after the tree and at global route, in ps
+# Repair after the tree, at global route and in the ECO, in ps
+# Setup margins follow the losses between stages in the last full run: the worst slack fell
+# from -12.7 ps after the tree to -42.4 ps after repair at global route, then rose by 16 ps
+# with the detailed route and by 20 ps in one ECO round, to -6.3 ps. Each stage thus repairs
+# to a margin over the next stage's loss, and the ECO keeps a small one for the re-route.
+set flow(cts_setup_margin) 25
+set flow(route_setup_margin) 10
+set flow(eco_setup_margin) 5
 set flow(cts_hold_margin) 15
 set flow(route_hold_margin) 10
 

@@ -178,12 +178,22 @@ if {[llength $gates]} {
     set y [expr {$center_y + ($gate_y - $center_y) * $stage / $flow(gate_stages)}]
     set output [add_clock_net clock_gate_branch_${stage}_out]
     add_clock_buffer clock_gate_branch_$stage $flow(clock_leaf_buffer) $x $y $input $output
+    set branch_net($stage) $output
     set input $output
   }
+  # Hang a gate with many registers one stage higher
+  # Its registers spread further and take more levels of tree under the gate.
   foreach iterm $gates {
+    set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+    set registers [expr {[llength [$gated_net getITerms]] - 1}]
     $iterm disconnect
-    $iterm connect $input
-    lappend gated_nets [[[$iterm getInst] findITerm GCLK] getNet]
+    if {$registers > $flow(gate_early_registers) && $flow(gate_stages) > 1} {
+      $iterm connect $branch_net([expr {$flow(gate_stages) - 1}])
+      puts "cts: [[$iterm getInst] getName] with $registers registers hangs on stage [expr {$flow(gate_stages) - 1}]"
+    } else {
+      $iterm connect $input
+    }
+    lappend gated_nets $gated_net
   }
 }
 
@@ -196,6 +206,64 @@ foreach net [concat $tap_nets $gated_nets [list $register_clock_net]] {
 # Pass the names as one plain string, since a Tcl list braces the escaped ones
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -buf_list $flow(clock_buffers) \
   -root_buf $flow(clock_leaf_buffer) -sink_clustering_enable -apply_ndr none
+
+# Move far-reaching leaf buffers to their sinks
+# The tree builder puts a gated tree's buffers at its branch points, and those that fall on an
+# SRAM are legalized to its edge. The registers that take an SRAM's read data stand in the
+# channel beside it, up to 80 um from such a buffer, and had 140 ps of clock slew at the slow
+# corner. A leaf buffer whose sinks reach further than leaf_reach um moves to their centre.
+proc drives_clock {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match INV* $master] && ![string match ICG* $master]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set leaf 1
+  set far 0
+  set sum_x 0
+  set sum_y 0
+  foreach inst $sinks {
+    if {[[$inst getMaster] isBlock] || [drives_clock $inst]} {
+      set leaf 0
+      break
+    }
+    lassign [$inst getLocation] x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {!$leaf || $far <= $flow(leaf_reach) * $dbu} {
+    continue
+  }
+  $driver setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  puts [format "cts: moved %s, whose sinks reached %.1f um" [$driver getName] [expr {double($far) / $dbu}]]
+  incr moved
+}
+puts "cts: moved $moved leaf buffers to their sinks"
 
 # Hang each SRAM on the nearest leaf of the register tree
 # A leaf net is one under a quadrant tap whose loads include a flop. Gated branches are left
@@ -267,7 +335,7 @@ report_stage 6_1_tree
 report_corners 6_1_tree
 
 # Repair setup, then hold with a margin
-repair_timing -setup -setup_margin $flow(setup_margin) -skip_pin_swap
+repair_timing -setup -setup_margin $flow(cts_setup_margin) -skip_pin_swap
 report_stage 6_2_setup
 repair_timing -hold -hold_margin $flow(cts_hold_margin)
 report_stage 6_3_hold

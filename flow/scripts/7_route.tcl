@@ -24,7 +24,7 @@ if {$overflow > 0} {
 # Repair at global route
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $flow(setup_margin) -skip_pin_swap
+repair_timing -setup -setup_margin $flow(route_setup_margin) -skip_pin_swap
 repair_timing -hold -hold_margin $flow(route_hold_margin)
 detailed_placement
 file delete $congestion
