@@ -42,7 +42,18 @@ F1   r07     P5 grid, routed and extracted F1            14.3    15.3
 F2   r09     P5 grid, routed and extracted F2            19.4    15.9
 P7   r06     M9 in 2 um fingers, T4                      21.9    21.0
 P8   r06     P7 with M8 every 4 um and bars on M9, T4    20.6    18.9
+V1   r10     F2's grid, SRAM halo 0.3 um, F2 tree        12.4    15.9
+V2   r10     P8 with SRAM halo 0.3 um, F2 tree           15.5    18.8
+V3   r10     V2 with checkerboard bumps, F2 tree         12.5    12.6
+V4   r10     V3 in the flow, halo 0.5 um, F2 tree        12.5    12.7
+V5   r10     V4 with 1 um halo on SRAM sides, F2 tree    12.5    12.8
 ===  ======  ==========================================  ======  ======
+
+Clock tree trials on F2's placement, own clock tree check at SS on estimated
+parasitics (record r10): F2's tree 322.0 ps insertion and 67.0 ps skew, with
+140 ps of clock slew at the hold_hash registers once routed; H, the tree of
+the flow since commit 2578ce5, 322.1 ps and 65.5 ps with at most 53 ps of
+register clock slew.
 
 ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run.
 ``signoff run signoff/markeb_txf.toml --record`` writes it (run F2), and later
