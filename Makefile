@@ -71,11 +71,17 @@ ci-floorplan: $(FLOW_BUILD)/5_place.odb
 	@echo "ci: check_floorplan failed on the moved pin, as it must"
 
 # Sign off the whole design: the flow to GDS, the hand-off views, the sign-off command and the own checks
+# The own checks run beside the sign-off command, their output in build/logs/own-checks.log.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff: flow-final
+	@mkdir -p build/logs
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/markeb_txf || status=1; \
-	$(MAKE) --no-print-directory -k checks checks-fails reset-xcheck reset-xcheck-fails formal bench-rules-fails || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-fails reset-xcheck reset-xcheck-fails formal bench-rules-fails \
+	  > build/logs/own-checks.log 2>&1 & checks_pid=$$!; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/markeb_txf || status=1; \
+	if ! wait $$checks_pid; then status=1; echo "signoff: some own checks failed"; fi; \
+	grep -E "^[a-z_]+: (PASS|FAIL)|failed on .*, as it must|XCHECK (PASS|FAIL)|^(PASS|FAIL) " build/logs/own-checks.log || true; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see above"; fi; \
 	exit $$status
 
