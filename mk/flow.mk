@@ -29,7 +29,7 @@ STAGE_INPUTS_place = flow/scripts/5_place.tcl flow/scripts/scan.tcl $(FLOW_COMMO
 FLOW_CLOCKED := $(FLOW_COMMON) flow/settings_route.tcl flow/scripts/clocked.tcl
 STAGE_INPUTS_cts = flow/scripts/6_cts.tcl $(FLOW_CLOCKED) $(FLOW_BUILD)/5_place.odb
 STAGE_INPUTS_route = flow/scripts/7_route.tcl $(FLOW_CLOCKED) $(FLOW_BUILD)/6_cts.odb
-STAGE_INPUTS_eco = flow/scripts/9_eco.tcl $(FLOW_CLOCKED) $(FLOW_BUILD)/7_route.odb
+STAGE_INPUTS_eco = flow/scripts/9_eco.tcl flow/scripts/extract.tcl $(FLOW_CLOCKED) $(FLOW_BUILD)/7_route.odb
 STAGE_INPUTS_finish = flow/scripts/8_finish.tcl $(FLOW_CLOCKED) $(FLOW_BUILD)/9_eco.odb
 
 .PHONY: flow-synth flow-floorplan flow-pdn flow-taps flow-scan flow-place flow-cts flow-route flow-eco flow-final

@@ -5,96 +5,229 @@ source [file join [file dirname [info script]] clocked.tcl]
 load_clocked_stage 7_route
 set block [ord::get_db_block]
 
-# Time the routed wires
-extract_corners 9_1_routed
-report_stage 9_1_routed
-report_corners 9_1_routed
-
-# Note each cell's master and place
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# Summarize what is left to repair
+proc eco_status {} {
+  set status [dict create \
+    setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+  puts [format "eco: setup %.1f ps (%.1f), hold %.1f ps (%.1f), %d slew and %d capacitance violations" \
+    {*}[dict values $status]]
+  return $status
 }
 
-# Route globally afresh
-# The guides in the database are the detailed router's, which are no whole tree for every net,
-# and the resizer stopped on one of them (RSZ-0074). A fresh global route gives every net a tree
-# for the resizer's estimates of the nets it changes; unchanged nets keep their extracted wires.
+# Time the routed wires of a database from a session of its own
+# Extraction rewrites every wire of the session's database, in an encoding that the detailed
+# router reads back as zero-length segments: an ECO that kept the old wires ran into 2.8 million
+# markers and crashed. So this session never extracts before it routes.
+proc time_routed {name database} {
+  global build project_root
+  set spef [file join $build 9_routed.spef]
+  set ::env(FLOW_EXTRACT_DB) $database
+  set ::env(FLOW_EXTRACT_SPEF) $spef
+  exec openroad -no_init -exit [file join $project_root flow scripts extract.tcl] > [file join $build logs ${name}_extract.log] 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  report_stage $name
+  report_corners $name
+}
+
+# Note each cell's master and each net's pins
+proc eco_snapshot {} {
+  set cells {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set nets [$net getName] [net_pins $net]
+    }
+  }
+  return [list $cells $nets]
+}
+
+# List a net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+# Route the nets that lost their wires, again where pins have no access
+# The detailed router stops with DRT-1231 on a pin whose old wire blocks every access point.
+# The nets on such pins lose their wires too, and the router runs again.
+proc route_changed {name} {
+  global block build
+  set log [file join $build reports ${name}_route.log]
+  set drc [file join $build reports ${name}_drc.rpt]
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    file delete $drc
+    set failed [catch {tee -file $log [list detailed_route -output_drc $drc -save_guide_updates -verbose 1]} message]
+    if {!$failed} {
+      set markers [count_markers $drc]
+      puts "eco: $markers violations after detailed route"
+      return $markers
+    }
+    set file [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {![llength $pins]} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      puts "eco: no access to $pin, taking up the wires of [$net getName]"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  error "eco: detailed route failed $attempt times"
+}
+
+# Keep the clock tree as it is routed
+# The global router takes up the wires of every net on a resized cell. So the resizer leaves
+# clock nets alone and gets no other flop or latch to swap in, and every clock wire stays as
+# the route stage left it.
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+set_dont_use {DFF* SDF* DHL* DLL* ICG*}
+puts "eco: [llength $clock_nets] clock nets kept as they are"
+
+# Setup margin for the ECO
+# Cells and nets that the resizer adds have no wires until they are routed, so their delay
+# is short in the repair.
+set setup_margin $flow(setup_margin)
+if {[info exists flow(eco_setup_margin)]} {
+  set setup_margin $flow(eco_setup_margin)
+}
+# Slew and capacitance margin of the repair, in percent of each limit
+set slew_margin 20
+# Stop after two rounds, since the detailed router passes over the whole block in each
+set rounds 2
+set congestion [file join $build reports 9_eco_congestion.rpt]
 remove_fillers
 set_route_adjustments
-global_route -congestion_iterations 50 -allow_congestion
 
-# Repair slew and capacitance, setup, then hold
-# Extracted wires left a few long nets over the slew limit that the estimate at global route
-# did not show.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $flow(setup_margin) -skip_pin_swap
-repair_timing -hold -hold_margin $flow(route_hold_margin)
-
-# Find new and resized cells
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+set routed [file join $build 7_route.odb]
+for {set round 1} {1} {incr round} {
+  # Time the routed wires
+  time_routed 9_${round}_routed $routed
+  set status [eco_status]
+  if {[dict get $status setup_wns] >= 0 && [dict get $status hold_wns] >= 0
+      && [dict get $status slew] == 0 && [dict get $status capacitance] == 0} {
+    puts "eco: nothing left to repair after [expr {$round - 1}] rounds"
+    break
   }
-}
-puts "eco: [llength $changed] new or resized cells"
-
-# Legalize only what changed
-# Every other cell is locked, so that the routed wires around it stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {$round > $rounds} {
+    puts "eco: stopped after $rounds rounds"
+    break
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Find the nets on a changed or moved cell
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [$inst getLocation] && $inst ni $changed} {
-    continue
+  # Stop when a round repaired nothing, since the next would repeat it
+  if {$round > 1 && [dict get $status setup_tns] <= [dict get $last setup_tns] + 0.1
+      && [dict get $status hold_tns] <= [dict get $last hold_tns] + 0.1
+      && [dict get $status slew] + [dict get $status capacitance] >= [dict get $last slew] + [dict get $last capacitance]} {
+    puts "eco: round [expr {$round - 1}] gained nothing, stopped"
+    break
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
+  set last $status
+  lassign [eco_snapshot] cells pins
+
+  # Repair slew and capacitance, setup, then hold
+  # The resizer judges slew on its own estimate of the new route, which left one long net of F2
+  # at 395 ps on extracted wires against 320, so slew and capacitance get a margin.
+  # Setup is repaired by sizing and threshold swaps only. A new net has no wires while it is
+  # repaired, so a clone driving 23 loads came out 15 ps slower than estimated, and buffer
+  # removal crashed the resizer in a second round.
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  # The hold margin covers the first route only. Later rounds repair only what misses, so that
+  # endpoints a few ps inside the margin do not cost another pass of the detailed router.
+  repair_timing -hold -hold_margin [expr {$round == 1 ? $flow(route_hold_margin) : 0}]
+
+  # Legalize only new and resized cells
+  # Every other cell is locked, so that the routed wires around it stay valid.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [dict get $cells $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-puts "eco: [dict size $touched] nets on changed or moved cells"
-set congestion [file join $build reports 9_eco_congestion.rpt]
-file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-# The detailed router clears a few congested places, and its markers decide
-puts "eco: [count_markers $congestion] congested places after global route"
+  puts "eco: round $round, [llength $changed] new or resized cells"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-# Route every signal net again from the new guides
-# With the old wires left in place, the detailed router of this OpenROAD ran into 2.8 million
-# markers in its first pass and crashed, so every signal wire is taken up. With nothing changed
-# the routed wires stand as they are.
-if {[dict size $touched]} {
-  set wires 0
+  # Take up the wires of nets whose pins changed or moved
+  set touched {}
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr wires
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      lappend touched $net
     }
   }
-  puts "eco: took up the wires of $wires nets"
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
+        lappend touched $net
+      }
+    }
+  }
+  set clocks 0
+  foreach net $touched {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clocks
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [llength $touched] nets to route again, $clocks of them clock nets"
+
+  # Route them globally, then in detail
+  # Every other net keeps its wires and the guides that the detailed router saved.
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  puts "eco: [count_markers $congestion] congested places after global route"
+  if {![llength $touched]} {
+    puts "eco: round $round changed nothing, stopped"
+    break
+  }
   set_thread_count $flow(route_threads)
-  set drc [file join $build reports 9_eco_drc.rpt]
-  file delete $drc
-  detailed_route -output_drc $drc -verbose 1
-  puts "eco: [count_markers $drc] violations after detailed route"
+  route_changed 9_${round}
+  set_thread_count $::env(NUM_CORES)
+  set routed [file join $build 9_routed.odb]
+  write_db $routed
+}
+
+# Free the clock nets again
+foreach net $clock_nets {
+  $net setDoNotTouch 0
 }
 
 # Fill the rows again
@@ -107,3 +240,4 @@ save_stage 9_eco
 extract_corners 9_eco
 report_stage 9_eco
 report_corners 9_eco
+report_tree 9_eco_clock
