@@ -150,12 +150,13 @@ for {set round 1} {1} {incr round} {
   # Repair slew and capacitance, setup, then hold
   # The resizer judges slew on its own estimate of the new route, which left one long net of F2
   # at 395 ps on extracted wires against 320, so slew and capacitance get a margin.
-  # Setup is repaired by sizing and threshold swaps only. A new net has no wires while it is
-  # repaired, so a clone driving 23 loads came out 15 ps slower than estimated, and buffer
-  # removal crashed the resizer in a second round.
+  # Setup is repaired by sizing, threshold swaps and buffering. A clone takes a new net that has
+  # no wires while it is repaired, so one driving 23 loads came out 15 ps slower than estimated,
+  # and buffer removal crashed the resizer in a second round. Without buffering, the first round
+  # of run F3 left -33.1 ps on a 103-load enable that only a buffer tree could speed up.
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   # The hold margin covers the first route only. Later rounds repair only what misses, so that
   # endpoints a few ps inside the margin do not cost another pass of the detailed router.
   repair_timing -hold -hold_margin [expr {$round == 1 ? $flow(route_hold_margin) : 0}]
