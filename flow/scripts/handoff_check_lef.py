@@ -121,10 +121,21 @@ def main():
         if pin_layer is None or label_layer is None:
             continue
         shapes = [shape.box for shape in top.shapes(pin_layer).each() if shape.is_box()]
-        for label in top.shapes(label_layer).each():
-            if label.is_text():
-                point = db.Point(label.text.x, label.text.y)
-                drawn_pins[label.text_string][name] += [box for box in shapes if box.contains(point)]
+        labels = [(label.text_string, db.Point(label.text.x, label.text.y))
+                  for label in top.shapes(label_layer).each() if label.is_text()]
+        claimed = set()
+        for text, point in labels:
+            found = [box for box in shapes if box.contains(point)]
+            drawn_pins[text][name] += found
+            claimed.update(found)
+
+        # A pin of several shapes, such as a bump pad of fingers, is labelled on one of them only,
+        # so each unlabelled shape joins the pin whose label is nearest
+        for box in shapes:
+            if box in claimed or not labels:
+                continue
+            text, _ = min(labels, key=lambda entry: entry[1].distance(box.center()))
+            drawn_pins[text][name].append(box)
     faults = []
     for name, pin in sorted(macro["pins"].items()):
         if name not in drawn_pins:
