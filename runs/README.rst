@@ -21,6 +21,12 @@ T6   r09     clock tree      -12.7   -28.0   +11.8    n/a       n/a  12,993    9
 G8   r09     global route    -42.4   -363.7  -2.6     0         n/a  13,020    93,049
 D8   r09     detailed route  -26.4   -263.3  -10.2    0         0    13,020    93,049
 F2   r09     final, one ECO  -6.3    -32.2   +7.1     0         0    13,034    93,239
+R9   r11     placement       +19.5   0       +9.3     0.10      n/a  12,084    83,919
+T7   r11     clock tree      -12.4   -25.1   +10.6    n/a       n/a  12,966    92,359
+G9   r11     global route    -30.1   -418.5  -13.5    0         n/a  13,022    93,088
+D9   r11     detailed route  -52.8   -1,109  -20.9    0         0    13,022    93,088
+E4   r11     ECO, no buffer  -33.1   -612.7  +10.0    0         0    n/a       n/a
+F3   r11     final, ECO      +5.8    0       +10.0    0         0    13,045    93,369
 ===  ======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 T3 and T4 were built on the R5 placement, whose one failing path (the reset
@@ -40,6 +46,7 @@ P5   r06     P2 with denser M5, M6 and M7, T4            12.4    16.5
 P6   r06     P5 grid in the flow, T5 tree                14.2    15.4
 F1   r07     P5 grid, routed and extracted F1            14.3    15.3
 F2   r09     P5 grid, routed and extracted F2            19.4    15.9
+F3   r11     V5 grid, routed and extracted F3            12.4    12.7
 P7   r06     M9 in 2 um fingers, T4                      21.9    21.0
 P8   r06     P7 with M8 every 4 um and bars on M9, T4    20.6    18.9
 V1   r10     F2's grid, SRAM halo 0.3 um, F2 tree        12.4    15.9
@@ -56,5 +63,5 @@ the flow since commit 2578ce5, 322.1 ps and 65.5 ps with at most 53 ps of
 register clock slew.
 
 ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run.
-``signoff run signoff/markeb_txf.toml --record`` writes it (run F2), and later
-whole runs compare their figures with it.
+``make signoff SIGNOFF_ARGS=--record`` wrote it in run F3, and later whole
+runs compare their figures with it.
