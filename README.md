@@ -7,74 +7,111 @@ header, encrypts the payload with AES-GCM (128-bit and 256-bit keys), writes the
 in the ASAP7 kit at 1.0625 GHz (941 ps), with twelve SRAMs, a three-unit AES
 ring, a 32-bit digit-serial GHASH multiplier and a power grid fed from bumps.
 
-![Routed layout of F2](runs/layout.png)
+![Routed layout of run F3](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen since commit dc14f89
-(`runs/r08_rtl_freeze.rst`). Run F2 took the frozen RTL from synthesis through
-the ECO stage to GDS, and the whole `signoff` run in both modes at SS, TT and
-FF ended in SIGNOFF FAIL. Four checks miss, each in `signoff/pending`: setup
-by 6.3 ps at SS, two pins over the slew limit, clock slew at 53 pins, and the
-maximum width of M9. `rtl` and `record` failed in that run only on rows of the
-pending list that F2 no longer needed; both rows are removed. Two
-of the project's own checks also fail on F2, clock skew by 0.8 ps and the IR
-map at 1.25 times peak by 0.18 points. The first full pass, F1, is recorded in
-`runs/r07_first_full_pass.rst`. The picture shows F2 with its SRAMs, cells,
-bump pads and pins; the power straps are left out of it.
+**Status: release 1.0, not signed off.** Release 1.0 is run F3 of the frozen
+RTL (commit dc14f89) with the flow of commit d464795, made from a clean
+checkout with `make signoff SIGNOFF_ARGS=--record` (`runs/r11_closure.rst`,
+`runs/r12_release_1.0.rst`). The whole `signoff` run in both modes at SS, TT
+and FF ended in SIGNOFF OPEN (26 checks passed; clocks and electrical open). Setup, hold, the M9 width rule, both IR targets and
+the clock tree targets are met. Three items stay open, each in
+`signoff/pending`: one data net over the slew limit, one clock pin over the
+60 ps clock slew at TT, and the skew of the port registers (50.4 ps against
+47.05 ps). `signoff run --release` was not run, since items are open. The
+picture shows F3 with its SRAMs, cells, bump pads and pins; the power straps
+are left out of it.
 
 ## Targets and results
 
-Figures come from the runs named beside them; `runs/` has each run's record.
-F2 is the routed and extracted design of the frozen RTL (flow of commit
-396d165), judged by the whole sign-off run and by the project's own checks on
-its final database and SPEF. The IR map at 1.25 times peak rests on estimated
-activity.
+Figures come from run F3 unless another run is named; `runs/` has each run's
+record. F3 is judged by the whole sign-off run and by the project's own checks
+on its final database and SPEF. The IR map at 1.25 times peak rests on
+estimated activity and on the plan's SRAM powers.
 
-| Target | Bound | Measured | Run |
+| Target | Bound | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, slack at least 0 | -6.3 ps, 10 endpoints (fails) | F2, `signoff` slack |
-| Hold at SS and FF, both modes | slack at least 0 | +7.1 ps | F2, `signoff` slack |
-| Slew | Liberty's and the SDC's limits | 2 pins over at SS (fails) | F2, `signoff` electrical |
-| Throughput, peak AES-256 workload | at most 4.7 cycles a block | 4.668 | F2, `signoff` bench and goals |
-| Throughput, AES-128 workload | near 4.0 | 4.048 | F2, `signoff` bench |
-| clk_core insertion at SS | at most 350 ps | 316.0 ps | F2, own clock tree check, extracted |
-| clk_core skew at SS | at most 80 ps | 80.8 ps (fails) | F2, own clock tree check, extracted |
-| SLVT share | at most 28% of cells | 8.8% | F2, own check |
-| Starting utilization | 46%, about 1.3:1 | 46.7%, 252.72 x 194.40 um core | own check on the F2 floorplan |
-| Die area | outline at freeze | 51,079.0 um2, 257.04 x 198.72 um | `runs/r08_rtl_freeze.rst` |
-| Static IR at 1.25 times peak | at most 3% a rail | 3.08% VDD (fails), 2.52% VSS | F2, own IR map |
-| Clock slew | at most 60 ps | 140.6 ps at 53 pins at TT (fails) | F2, `signoff` clocks |
-| Static IR at workload power | at most 2.4% | 2.22% VDD, 1.81% VSS at 86.9 mW | F2, `signoff` ir and power |
-| Routing | no marker, no open or short | 0 | F2, `signoff` routing |
-| DRC | no marker beyond the stock ones | 25 markers of M9.W.5 (fails) | F2, `signoff` drc |
-| LVS | every pin on its net | passes | F2, `signoff` lvs |
-| Gate simulation | bench on both netlists | 24 of 24 | F2, `signoff` gatesim |
-| Comparison with the RTL | proved | passes | F2, `signoff` rtl and equiv |
-| Bench, coverage | every run passes, 90% lines and branches | 16 of 16 items, 99.2% lines, 98.4% branches | F2, `signoff` bench and coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | F2, `signoff` mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL | F2 |
+| Core clock at SS, setup | 941 ps, slack at least 0 | +7.0 ps | `signoff` slack |
+| Hold at SS and FF, both modes | slack at least 0 | +4.2 ps | `signoff` slack |
+| Data slew | Liberty's and the SDC's limits | 4 pins of one net over at SS, 0.382 ns against 0.32 ns (open) | `signoff` electrical |
+| Clock slew | at most 60 ps | 74.4 ps at 1 of 12,574 pins at TT (open) | `signoff` clocks |
+| Port register skew | at most 47.05 ps | 50.4 ps at SS, 86 of 940 registers over (open) | `signoff` clocks |
+| clk_core insertion at SS | at most 350 ps | 309.4 ps | own clock tree check, extracted |
+| clk_core skew at SS | at most 80 ps | 75.2 ps | own clock tree check, extracted |
+| Throughput, peak AES-256 workload | at most 4.7 cycles a block | 4.668 | `signoff` bench and goals |
+| Throughput, AES-128 workload | near 4.0 | 4.048 | `signoff` bench |
+| Instances | about 50,000 planned | 84,461 standard cells after synthesis, 93,369 placed and routed (fillers and taps left out), and the SRAMs | synthesis report, own utilization check |
+| SRAMs | twelve | twelve | floorplan |
+| SLVT share | at most 28% of cells | 8.8% | own check |
+| Starting utilization | 46%, about 1.3:1 | 46.7%, 252.72 x 194.40 um core (50.9% final) | own check |
+| Die area | outline at freeze, 51,079 um2 | 51,079.0 um2, 257.04 x 198.72 um | `signoff` goals |
+| Static IR at 1.25 times peak | at most 3% a rail | 1.97% VDD, 2.02% VSS at 111.39 mW | own IR map |
+| Static IR at workload power | at most 2.4% | 1.24% VDD, 1.31% VSS at 87.1 mW | `signoff` ir and power |
+| Routing | no marker, no open or short | 0 markers, no open or short | `signoff` routing |
+| DRC | no class beyond a stock block's | passes on the deck's 104 sampled windows of 520; no M9.W.5 marker | `signoff` drc |
+| LVS | every pin on its net | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff` lvs |
+| Gate simulation | bench on both netlists | 24 of 24 runs | `signoff` gatesim |
+| Comparison with the RTL | proved | passes (129 of 39,270 compare points on 20,000 random cycles) | `signoff` rtl and equiv |
+| Bench, coverage | every run passes, 90% lines and branches | 16 of 16 items, 99.2% lines, 98.4% branches | `signoff` bench and coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff` mutants |
+| Scan shift | every chain flushes | 16 chains, 12,562 flops | own scan shift check |
+| Four-state reset | no control output unknown after reset | passes, and fails on its case | own reset check |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 checks passed; clocks and electrical open) | `signoff` |
+
+The plan put the block at about 50,000 instances. The first synthesis of the
+whole RTL gave about 84,000 cells, and the count was corrected to that in the
+plan and the limits. ROUND_UNITS is 3: with two round units an AES-256 block
+takes 7 cycles, more than the 5.4 cycles a block that a sixteenth of 400 Gb/s
+allows at 1.0625 GHz, and three give 4.67.
 
 ## Open items
 
-- Setup misses by 6.3 ps at SS on 10 endpoints after one ECO round. The round
-  met setup at its own estimate, and the full re-route that follows it lost
-  the margin. A second round, or some setup margin in the first, comes next.
-- Two pins exceed the slew limit on the wires that the ECO stage re-routed,
-  and 53 clock pins in one branch of the aligner exceed the 60 ps clock slew
-  at TT (140.6 ps), which F1 met (48.3 ps).
-- The 16 um bump pads and the M9 straps break the deck's 2 um maximum width
-  of M9. Grids of 2 um fingers meet that rule, but their IR map at 1.25 times
-  peak reached 3.3% on the trial database (`runs/r06_power_grid.rst`, P8).
-- The IR map at 1.25 times peak gives 3.08% on VDD in F2, at cells in the first
-  row north of the payload buffer and key SRAMs. F1, with another placement,
-  gave 2.27%.
-- F2's clock tree has 80.8 ps of skew at SS, 0.8 ps over the limit, where F1's
-  had 60.8 ps.
-- The ECO stage takes up and routes every signal wire, about an hour, because
-  the detailed router of this OpenROAD failed with the old wires in place.
-- Two pieces of logic cannot be reached from the ports, so no bench case can
-  show them needed: the data stage's wait on an open write-back of the same
-  connection, and the ingress oversize flag's effect on the first-beat capture
-  (see `tb/README.rst`). The mutant that survives is in the second.
+- One data net is over the slew limit: the scan flop `u_sched.desc_q_data[103]`
+  drives its chain neighbour's scan input and two gates over a long wire
+  (0.382 ns at SS). The ECO's repair of slew with a 20% margin changed nothing
+  on it. F2 had two pins over on other nets.
+- One clock pin of the hold_hash branch has 74.4 ps of clock slew at TT. F2
+  had 53 pins at up to 140.6 ps; the tree stage now moves far-reaching leaf
+  buffers to their sinks (`runs/r10_grid_and_tree.rst`).
+- The clk_core port registers spread 50.4 ps at SS against 47.05 ps, with the
+  descriptor queue's registers latest. F2 met this bar; the change came with
+  the new tree stage and was seen only in this run.
+- The data stage's wait on an open write-back of the same connection cannot
+  be shown needed by any bench run, and a proof on the aligner alone shows a
+  case that needs it (a segment aborted before its first piece), which the
+  scheduler never makes. No proof covers the scheduler and the aligner
+  together (`tb/README.rst`).
+- The ingress oversize flag is proved redundant (`tests/formal`,
+  ingress_oversize), so the surviving control mutant, which never sets it
+  (`rtl/txf_ingress.sv`, `main_last` stuck at 1 in the logic of
+  `u_ingress.oversize`), is equivalent to the RTL at the ports.
+- The sign-off command's lef check serves drawn cells only and cannot judge a
+  block's abstract on this kit. The project's own check of the abstract
+  against the GDS and the timing models (`make handoff`) stands in, with its
+  failing case.
+- The power grid's bump nets form a checkerboard, where the architecture's
+  first plan put the rails on alternate rows (`doc/design_review.rst`, P1).
+
+## Release 1.0
+
+`make handoff` builds the hand-off views from the final database into
+`build/handoff/`, and `make signoff` runs it before the sign-off command. The
+LEF abstract and the timing models are also committed in `views/`, and
+sign-off holds them equal to the rebuilt ones.
+
+| View | File in build/handoff |
+|---|---|
+| GDS | markeb_txf.gds |
+| LEF abstract, every bump as an M9 pin | markeb_txf.lef (also views/) |
+| Liberty timing models, func at SS, TT and FF | markeb_txf_SS.lib, markeb_txf_TT.lib, markeb_txf_FF.lib (also views/) |
+| Netlist without fillers and taps | markeb_txf.v |
+| SPEF for each corner | markeb_txf_SS.spef, markeb_txf_TT.spef, markeb_txf_FF.spef |
+| SDC for each mode | markeb_txf_func.sdc, markeb_txf_shift.sdc |
+| Model against block on the port paths | compare/ |
+
+The IR map at 1.25 times peak is in `runs/ir_map_VDD.png` and
+`runs/ir_map_VSS.png` (blue for no drop, red for 18.9 mV), and
+`doc/integration.rst` gives the chip team the outline, pins, bumps, clocks,
+resets, driver rules, timing models, power and IR share.
 
 ## What you need
 
@@ -83,19 +120,22 @@ activity.
 | `signoff` (installed command) | the project's sign-off: every check of function, logic, timing, layout and decks |
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) | synthesis and every physical stage |
 | Yosys with the slang reader, Verilator, Icarus Verilog | synthesis, benches, unit tests, the four-state reset check |
-| KLayout | GDS and the layout picture |
+| SymbiYosys with yices-smt2 and z3 (Debian package) | the proofs, `make formal` |
+| KLayout and its Python module | GDS, the layout picture and the check of the abstract |
 | rumur (Debian package) | the Murphi models, `make model`, outside CI |
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants through `signoff`, beside synthesis, floorplan, grid, scan swap and placement, the stage check, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make test` | what CI runs (`.ci/run`): lock, design, bench, coverage and mutants through `signoff` and the proofs, beside synthesis, floorplan, grid, scan swap and placement, the stage check, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make model` | the two Murphi models and their planted faults |
 | `make unit` | the unit tests under `tests/unit` |
 | `make flow-place` | the flow through placement; each stage is redone when the content of its inputs changes |
-| `make flow-final` | the flow to the final database, GDS, LEF, netlist, SPEF, SDCs and timing models (about two hours on eight threads) |
-| `make signoff` | `flow-final`, then the whole `signoff` run and the project's own checks (clock tree, SLVT share, utilization, IR map, scan shift, four-state reset check), each with its failing case; outside CI |
+| `make flow-final` | the flow to the final database, DEF, netlist, SPEF and GDS (about two and a half hours on eight threads) |
+| `make handoff` | the hand-off views from the final database, the check of the abstract and its failing case, and the comparison of the models with the block |
+| `make formal` | the proofs and their failing cases |
+| `make signoff` | `flow-final` and `handoff`, then the whole `signoff` run beside the project's own checks (clock tree, SLVT share, utilization, IR map, scan shift, four-state reset check, proofs, the bench's integration-rule cases), each with its failing case; outside CI |
 
 The four-state reset check (`make reset-xcheck`) runs the top in Icarus through
 each reset at its minimum length and fails when a control output is unknown on
