@@ -153,13 +153,13 @@ D2   The first detailed route of the clock tree.   medium    Fixed. The clock ru
      because M5 and M6 allow no width between
      0.024 and 0.12 um (M6 0.032 and 0.16 um).
 
-P1   The bump map against the chip. The            high      Open. The integration notes must give the     the bump map in the
-     architecture's power grid section, R8 and               net of every site (VDD where i + j is even).  integration notes against the
-     the integration notes still give VDD on even            Under MX or R180 every pad changes net.       LEF abstract, which no check
-     bump rows. A chip that assigns its bumps by             Under MY the nets stay but the pads move by   compares yet
-     rows puts VDD on the block's VSS pads at x =            7.04 um, because the margins are 25 and
-     75 and 175 um and VSS on its VDD pads there,            32.04 um. The architecture's power grid
-     eight pads in all.                                      section needs the same change.
+P1   The bump map against the chip. The            high      Fixed. The integration notes give the net of  the bump map in the
+     architecture's power grid section, R8 and               every site (VDD where i + j is even) and say  integration notes; the LEF
+     the integration notes still give VDD on even            what MX, R180 and MY do to the pads. The      abstract of run F3, checked
+     bump rows. A chip that assigns its bumps by             architecture's power grid section still       against its GDS
+     rows puts VDD on the block's VSS pads at x =            gives rows and lies outside this repository.
+     75 and 175 um and VSS on its VDD pads there,
+     eight pads in all.
 
 P2   R8's case on the checkerboard. Could a pad,   none      No fault. M8 alternates by strap whatever     sign-off grid and ir, the
      a bar or a strap on M8 or M9 join VDD to                the bump row, each pad has vias only to the   project's IR map at 1.25 times
@@ -171,39 +171,39 @@ P2   R8's case on the checkerboard. Could a pad,   none      No fault. M8 altern
                                                              other net, and the IR solver finds every
                                                              shape of each net connected.
 
-P3   The deck's M8, V8 and M9 rules on the finger  none      No fault. The deck on the M7 to M9 supply     sign-off drc of the next full
-     grid: gaps of 1.048 um in a bundle, 1.5 um              shapes of grid trial V4 gives no marker of    run. Not yet checked with
-     in a pad, 1.2 um from pad to bundle and 3.2             any M8, V8 or M9 rule. Its only markers are   signal routing or on the
-     um between bundles, 2 um bars, and V8 arrays            V7.M8.AUX.2, a class that the sign-off DRC    streamed GDS
+P3   The deck's M8, V8 and M9 rules on the finger  none      No fault. The deck on the M7 to M9 supply     sign-off drc of run F3:
+     grid: gaps of 1.048 um in a bundle, 1.5 um              shapes of grid trial V4 gives no marker of    passes, no M9.W.5 marker
+     in a pad, 1.2 um from pad to bundle and 3.2             any M8, V8 or M9 rule. Its only markers are
+     um between bundles, 2 um bars, and V8 arrays            V7.M8.AUX.2, a class that the sign-off DRC
      of 17 by 16 cuts.                                       of the first full pass already had. M9.W.5
                                                              as coded flags only shapes wider than 4 um,
                                                              although its text and the LEF say 2 um. The
                                                              2 um fingers meet both.
 
-P4   u_live_ghash_lo (MY) has its 139 M4 pins at   medium    Open. Keep the grid halo at 1 um on the east  detailed route and DRC at the
-     x = 153.60 um. With the grid halo at 0.5 um,            and west sides, where the pins are, and use   pin edge of u_live_ghash_lo,
-     the core's VSS M5 strap (154.30 to 154.42               0.5 um only on the north and south sides,     and the IR map rerun with the
-     um) and VDD strap (154.49 to 154.61 um) run             where the row rails run along the SRAM.       changed halo
-     along the whole pin edge. The VDD strap has             Otherwise show that the route to these pins
-     an M2 to M5 via stack, with M3 and M4                   is clean.
+P4   u_live_ghash_lo (MY) has its 139 M4 pins at   medium    Fixed. The grid halo is 1 um on the east and  detailed route and sign-off
+     x = 153.60 um. With the grid halo at 0.5 um,            west sides and 0.5 um on the north and south  DRC of run F3, both clean; IR
+     the core's VSS M5 strap (154.30 to 154.42               sides (grid trial V5).                        map of V5 and F3
+     um) and VDD strap (154.49 to 154.61 um) run
+     along the whole pin edge. The VDD strap has
+     an M2 to M5 via stack, with M3 and M4
      landings, on every VDD rail of the first
      site, 0.9 um from the pins. The 1 um halo
      cut both straps there.
 
-P5   The plan and the grid script say that no      low       Open. Justify the checkerboard by the         a run record of grid trials V1
-     point of the core is more than about 50 um              measured case. With 2 um fingers and a 0.3    to V4
-     from a bump of either rail, against 75 um               um halo, rows gave 15.5 mV on VDD and 18.8
-     with rows. The core corner near (257, 199)              mV on VSS, 0.1 mV below the limit, and the
-     um is about 80 um from its nearest VDD bump             checkerboard 12.5 and 12.6 mV (grid trials
-     (225, 125), and the corner near (257, 0)                V2 and V3). The fall on VDD from run F2's
-     about 81 um from VSS (225, 75), as with                 19.4 mV comes from the halo, since rows with
-     rows. Inside the core the figures are 50 and            solid M9 and a 0.3 um halo gave 12.4 mV
-     56 um.                                                  (V1).
+P5   The plan and the grid script say that no      low       Fixed. The plan now justifies the             the run record of grid trials
+     point of the core is more than about 50 um              checkerboard by the measured trials V2 and    V1 to V5
+     from a bump of either rail, against 75 um               V3, and gives the halo as the cause of the
+     with rows. The core corner near (257, 199)              fall on VDD.
+     um is about 80 um from its nearest VDD bump
+     (225, 125), and the corner near (257, 0)
+     about 81 um from VSS (225, 75), as with
+     rows. Inside the core the figures are 50 and
+     56 um.
 
-P6   The IR map gives M8 and M9 0.01 kohm/um and   low       Open. The map is 12 to 19% pessimistic on M8  none yet
-     says that sign-off takes that value, but the            and M9, which is safe, but the two scripts
-     flow takes 8.4e-3 and 8.9e-3 from the                   should take one value and name its source.
-     extraction rules. The IR solver multiplies
+P6   The IR map gives M8 and M9 0.01 kohm/um and   low       Answered. Sign-off's IR analysis takes 0.01   the comment in the IR map
+     says that sign-off takes that value, but the            for M8 and M9, and the map keeps that value,  script
+     flow takes 8.4e-3 and 8.9e-3 from the                   which the script now says, with the
+     extraction rules. The IR solver multiplies              extraction rules' values beside it.
      by the LEF width of 0.04 um, so the map uses
      0.40 ohm per square where the extraction
      rules give 0.34 and 0.36.
