@@ -29,6 +29,8 @@ set flow(route_setup_margin) 10
 set flow(eco_setup_margin) 5
 set flow(cts_hold_margin) 15
 set flow(route_hold_margin) 10
+# Buffer that the ECO puts beside the driver of a net over the slew limit
+set flow(slew_buffer) BUFx6f_ASAP7_75t_R
 
 # Global and detailed route
 set flow(route_threads) 8

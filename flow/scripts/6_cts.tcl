@@ -265,6 +265,150 @@ foreach net [$block getNets] {
 }
 puts "cts: moved $moved leaf buffers to their sinks"
 
+# Find the tree that a clock buffer belongs to
+# A tree is named by the first driver above it that the tree builder did not add.
+proc clock_tree_root {inst} {
+  while {[string match clkbuf_* [$inst getName]]} {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst $driver
+  }
+  return [$inst getName]
+}
+
+# List the leaf buffers of each tree with the registers under them
+proc clock_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[[$inst getMaster] isBlock] || [drives_clock $inst]} {
+        set leaf 0
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$leaf && $driver ne "" && [string match clkbuf_* [$driver getName]]} {
+      dict lappend leaves [clock_tree_root $driver] [list $driver $net $sinks]
+    }
+  }
+  return $leaves
+}
+
+# Hang far registers on the nearest leaf of their own tree
+# A leaf buffer that moved to its sinks' centre can still have a straggler beyond leaf_reach.
+# In run F3 one hold_hash register stood 36 um from its leaf and had 74 ps of clock slew at TT
+# against 60. It moves to the nearest leaf buffer of the same tree, which has the same depth.
+set rehung 0
+dict for {root leaves} [clock_leaves] {
+  foreach leaf $leaves {
+    lassign $leaf driver net sinks
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm $sinks {
+      if {![string match *CLK [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set reach [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$reach <= $flow(leaf_reach) * $dbu} {
+        continue
+      }
+      set best $net
+      set best_reach $reach
+      foreach other $leaves {
+        lassign $other other_driver other_net
+        lassign [$other_driver getLocation] other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance < $best_reach} {
+          set best $other_net
+          set best_reach $distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        puts [format "cts: %s moved from %s to %s, %.1f um from its driver" [[$iterm getInst] getName] \
+          [$net getName] [$best getName] [expr {double($best_reach) / $dbu}]]
+        incr rehung
+      }
+    }
+  }
+}
+puts "cts: $rehung registers hung on a nearer leaf"
+
+# Move branch buffers to the centre of their leaves
+# The tree builder places a branch buffer at its branch point, which can lie far to one side of
+# the leaf buffers that it drives. In run F3 one drove 14 leaves over 30 to 60 um of wire, and
+# the descriptor queue registers under them came 50 ps after the port registers' mean at SS,
+# against a limit of 47. Such a buffer moves to the centre of its leaves, so that one wire
+# reaches them and the many short ones stay short.
+set leaf_drivers {}
+dict for {root leaves} [clock_leaves] {
+  foreach leaf $leaves {
+    lappend leaf_drivers [lindex $leaf 0]
+  }
+}
+set branches 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || ![llength $loads]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set all_leaves 1
+  foreach inst $loads {
+    if {$inst ni $leaf_drivers} {
+      set all_leaves 0
+      break
+    }
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {!$all_leaves} {
+    continue
+  }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  lassign [$driver getLocation] x y
+  set offset [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+  if {$offset <= $flow(leaf_reach) * $dbu} {
+    continue
+  }
+  $driver setLocation $centre_x $centre_y
+  puts [format "cts: moved %s by %.1f um to the centre of its %d leaves" [$driver getName] \
+    [expr {double($offset) / $dbu}] [llength $loads]]
+  incr branches
+}
+puts "cts: moved $branches branch buffers"
+
 # Hang each SRAM on the nearest leaf of the register tree
 # A leaf net is one under a quadrant tap whose loads include a flop. Gated branches are left
 # out, since the SRAM clocks are never gated.

@@ -94,6 +94,64 @@ proc route_changed {name} {
   error "eco: detailed route failed $attempt times"
 }
 
+# Buffer each net whose slew is over the limit less a margin
+# The resizer has no wire estimate in this session, since the wires come from a SPEF, so it
+# times a buffered net as if it had no wire. In run F3 it found 7 slew misses and buffered none,
+# and one scan flop kept 382 ps on a 25 fF net against 320. Each such net gets a buffer beside
+# its driver, found on the extracted wires with the limit lowered by the margin for the query.
+proc buffer_slow_nets {round margin} {
+  global build flow
+  set block [ord::get_db_block]
+  set report [file join $build reports 9_${round}_slew.rpt]
+  report_check_types -max_slew -verbose > $report
+  set file [open $report]
+  set found [regexp -line {^max slew\s+([0-9.]+)$} [read $file] -> limit]
+  close $file
+  if {!$found} {
+    error "eco: no slew limit in $report"
+  }
+  set_max_transition [expr {$limit * (100 - $margin) / 100.0}] [current_design]
+  report_check_types -max_slew -violators > $report
+  set_max_transition $limit [current_design]
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set nets {}
+  foreach line $lines {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set net [get_nets -of_objects [sta::find_pin $name]]
+    set net_name [get_full_name $net]
+    if {$net_name ni $nets} {
+      lappend nets $net_name
+    }
+  }
+  set count 0
+  foreach net_name $nets {
+    set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $flow(slew_buffer) -net $net_name -buffer_name eco_slew_${round}_$count \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "eco: buffered $net_name beside [[$driver getInst] getName]"
+    incr count
+  }
+  puts "eco: $count nets buffered for slew, limit $limit ps less $margin%"
+}
+
 # Keep the clock tree as it is routed
 # The global router takes up the wires of every net on a resized cell. So the resizer leaves
 # clock nets alone and gets no other flop or latch to swap in, and every clock wire stays as
@@ -155,6 +213,7 @@ for {set round 1} {1} {incr round} {
   # and buffer removal crashed the resizer in a second round. Without buffering, the first round
   # of run F3 left -33.1 ps on a 103-load enable that only a buffer tree could speed up.
   global_route -start_incremental
+  buffer_slow_nets $round $slew_margin
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   # The hold margin covers the first route only. Later rounds repair only what misses, so that
