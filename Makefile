@@ -36,7 +36,9 @@ ci-function:
 	$(MAKE) --no-print-directory formal
 
 # Place the design and hold it to its constraints and floorplan
-ci-layout: ci-stage ci-early ci-floorplan
+# The three checks read the placed database side by side.
+ci-layout: $(FLOW_BUILD)/5_place.odb
+	$(MAKE) --no-print-directory -j 3 ci-stage ci-early ci-floorplan
 
 # Stop on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an open supply
 ci-stage: $(FLOW_BUILD)/5_place.odb

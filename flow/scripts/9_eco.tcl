@@ -94,14 +94,10 @@ proc route_changed {name} {
   error "eco: detailed route failed $attempt times"
 }
 
-# Buffer each net whose slew is over the limit less a margin
-# The resizer has no wire estimate in this session, since the wires come from a SPEF, so it
-# times a buffered net as if it had no wire. In run F3 it found 7 slew misses and buffered none,
-# and one scan flop kept 382 ps on a 25 fF net against 320. Each such net gets a buffer beside
-# its driver, found on the extracted wires with the limit lowered by the margin for the query.
-proc buffer_slow_nets {round margin} {
-  global build flow
-  set block [ord::get_db_block]
+# List the nets whose slew is over the limit less a margin
+# The query runs on the extracted wires, with the limit lowered by the margin while it runs.
+proc slow_nets {round margin} {
+  global build
   set report [file join $build reports 9_${round}_slew.rpt]
   report_check_types -max_slew -verbose > $report
   set file [open $report]
@@ -121,35 +117,54 @@ proc buffer_slow_nets {round margin} {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
-    set net [get_nets -of_objects [sta::find_pin $name]]
-    set net_name [get_full_name $net]
+    set net_name [get_full_name [get_nets -of_objects [sta::find_pin $name]]]
     if {$net_name ni $nets} {
       lappend nets $net_name
     }
   }
+  puts "eco: [llength $nets] nets over $limit ps less $margin%"
+  return $nets
+}
+
+# Buffer the slow nets of weak drivers that the resizer left as they were
+# The resizer has no wire estimate in this session, since the wires come from a SPEF, so it
+# can time a buffered net as if it had no wire. In run F3 it found 7 slew misses and buffered
+# none, and one scan flop kept 382 ps on a 25 fF net against 320. Such a net gets a buffer
+# beside its driver. Nets driven by a buffer or an inverter are left out: a buffer beside them
+# made the slew of the scan enable's tree worse, which the resizer had repaired in run F3.
+proc buffer_weak_drivers {round nets cells pins} {
+  global flow
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set count 0
   foreach net_name $nets {
     set net [$block findNet [string map {[ \\[ ] \\]} $net_name]]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
       continue
     }
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+      continue
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver $iterm
+        set driver [$iterm getInst]
       }
     }
-    if {$driver eq ""} {
+    if {$driver eq "" || [dict get $cells [$driver getName]] ne [[$driver getMaster] getName]} {
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell $flow(slew_buffer) -net $net_name -buffer_name eco_slew_${round}_$count \
+    if {[string match BUF* [[$driver getMaster] getName]] || [string match INV* [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell $flow(slew_buffer) -net [sta::find_net $net_name] -buffer_name eco_slew_${round}_$count \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    puts "eco: buffered $net_name beside [[$driver getInst] getName]"
+    puts "eco: buffered $net_name beside [$driver getName]"
     incr count
   }
-  puts "eco: $count nets buffered for slew, limit $limit ps less $margin%"
+  puts "eco: $count nets of weak drivers buffered for slew"
 }
 
 # Keep the clock tree as it is routed
@@ -213,8 +228,9 @@ for {set round 1} {1} {incr round} {
   # and buffer removal crashed the resizer in a second round. Without buffering, the first round
   # of run F3 left -33.1 ps on a 103-load enable that only a buffer tree could speed up.
   global_route -start_incremental
-  buffer_slow_nets $round $slew_margin
+  set slow [slow_nets $round $slew_margin]
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  buffer_weak_drivers $round $slow $cells $pins
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   # The hold margin covers the first route only. Later rounds repair only what misses, so that
   # endpoints a few ps inside the margin do not cost another pass of the detailed router.
