@@ -27,6 +27,12 @@ G9   r11     global route    -30.1   -418.5  -13.5    0         n/a  13,022    9
 D9   r11     detailed route  -52.8   -1,109  -20.9    0         0    13,022    93,088
 E4   r11     ECO, no buffer  -33.1   -612.7  +10.0    0         0    n/a       n/a
 F3   r11     final, ECO      +5.8    0       +10.0    0         0    13,045    93,369
+R10  r13     placement       +19.5   0       +9.3     0.10      n/a  12,084    83,919
+T8   r13     clock tree      -13.5   -20.5   +11.5    n/a       n/a  12,909    91,588
+G10  r13     global route    -88.4   -6,045  -13.4    0         n/a  12,957    92,183
+D10  r13     detailed route  -87.0   -4,950  -19.2    0         0    12,957    92,183
+E6   r13     ECO, stopped    +7.5    0       -1.0     0         0    n/a       n/a
+F4   r13     final, ECO E7   +7.6    0       +7.4     0         0    12,981    92,446
 ===  ======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 T3 and T4 were built on the R5 placement, whose one failing path (the reset
@@ -47,6 +53,7 @@ P6   r06     P5 grid in the flow, T5 tree                14.2    15.4
 F1   r07     P5 grid, routed and extracted F1            14.3    15.3
 F2   r09     P5 grid, routed and extracted F2            19.4    15.9
 F3   r11     V5 grid, routed and extracted F3            12.4    12.7
+F4   r13     V5 grid, routed and extracted F4            12.4    12.7
 P7   r06     M9 in 2 um fingers, T4                      21.9    21.0
 P8   r06     P7 with M8 every 4 um and bars on M9, T4    20.6    18.9
 V1   r10     F2's grid, SRAM halo 0.3 um, F2 tree        12.4    15.9
@@ -63,5 +70,5 @@ the flow since commit 2578ce5, 322.1 ps and 65.5 ps with at most 53 ps of
 register clock slew.
 
 ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run.
-``make signoff SIGNOFF_ARGS=--record`` wrote it in run F3, and later whole
-runs compare their figures with it.
+``make signoff SIGNOFF_ARGS=--record`` wrote it in run F4, which ended in
+SIGNOFF PASS, and later whole runs compare their figures with it.

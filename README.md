@@ -7,45 +7,42 @@ header, encrypts the payload with AES-GCM (128-bit and 256-bit keys), writes the
 in the ASAP7 kit at 1.0625 GHz (941 ps), with twelve SRAMs, a three-unit AES
 ring, a 32-bit digit-serial GHASH multiplier and a power grid fed from bumps.
 
-![Routed layout of run F3](runs/layout.png)
+![Routed layout of run F4](runs/layout.png)
 
-**Status: release 1.0, not signed off.** Release 1.0 is run F3 of the frozen
-RTL (commit dc14f89) with the flow of commit d464795, made from a clean
-checkout with `make signoff SIGNOFF_ARGS=--record` (`runs/r11_closure.rst`,
-`runs/r12_release_1.0.rst`). The whole `signoff` run in both modes at SS, TT
-and FF ended in SIGNOFF OPEN (26 checks passed; clocks and electrical open). Setup, hold, the M9 width rule, both IR targets and
-the clock tree targets are met. Three items stay open, each in
-`signoff/pending`: one data net over the slew limit, one clock pin over the
-60 ps clock slew at TT, and the skew of the port registers (50.4 ps against
-47.05 ps). `signoff run --release` was not run, since items are open. The
-picture shows F3 with its SRAMs, cells, bump pads and pins; the power straps
-are left out of it.
+**Status: release 1.1, signed off.** Release 1.1 is run F4 of the frozen RTL
+(commit dc14f89) with the flow of commit e62c851. It was built in a fresh
+clone with `build/` linked to an empty folder, and `make signoff
+SIGNOFF_ARGS=--record` ran on commit 962bad6, which holds its views
+(`runs/r13_port_skew_and_slew.rst`). The whole `signoff` run in both modes at
+SS, TT and FF ended in SIGNOFF PASS, and every own check passed and failed on
+its case. `signoff/pending` has no rows. The picture shows F4 with its SRAMs,
+cells, bump pads and pins; the power straps are left out of it.
 
 ## Targets and results
 
-Figures come from run F3 unless another run is named; `runs/` has each run's
-record. F3 is judged by the whole sign-off run and by the project's own checks
+Figures come from run F4 unless another run is named; `runs/` has each run's
+record. F4 is judged by the whole sign-off run and by the project's own checks
 on its final database and SPEF. The IR map at 1.25 times peak rests on
 estimated activity and on the plan's SRAM powers.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, setup | 941 ps, slack at least 0 | +7.0 ps | `signoff` slack |
-| Hold at SS and FF, both modes | slack at least 0 | +4.2 ps | `signoff` slack |
-| Data slew | Liberty's and the SDC's limits | 4 pins of one net over at SS, 0.382 ns against 0.32 ns (open) | `signoff` electrical |
-| Clock slew | at most 60 ps | 74.4 ps at 1 of 12,574 pins at TT (open) | `signoff` clocks |
-| Port register skew | at most 47.05 ps | 50.4 ps at SS, 86 of 940 registers over (open) | `signoff` clocks |
-| clk_core insertion at SS | at most 350 ps | 309.4 ps | own clock tree check, extracted |
-| clk_core skew at SS | at most 80 ps | 75.2 ps | own clock tree check, extracted |
+| Core clock at SS, setup | 941 ps, slack at least 0 | +8.0 ps | `signoff` slack |
+| Hold at SS and FF, both modes | slack at least 0 | +2.2 ps | `signoff` slack |
+| Data slew | Liberty's and the SDC's limits | 0.269 ns at worst at SS, against 0.32 ns | `signoff` electrical |
+| Clock slew | at most 60 ps | 57.4 ps at worst of 12,574 pins at TT | `signoff` clocks |
+| Port register skew | at most 47.05 ps | 25.3 ps at SS, 23.4 ps at TT and FF | `signoff` clocks |
+| clk_core insertion at SS | at most 350 ps | 292.1 ps | own clock tree check, extracted |
+| clk_core skew at SS | at most 80 ps | 55.4 ps | own clock tree check, extracted |
 | Throughput, peak AES-256 workload | at most 4.7 cycles a block | 4.668 | `signoff` bench and goals |
 | Throughput, AES-128 workload | near 4.0 | 4.048 | `signoff` bench |
-| Instances | about 50,000 planned | 84,461 standard cells after synthesis, 93,369 placed and routed (fillers and taps left out), and the SRAMs | synthesis report, own utilization check |
+| Instances | about 50,000 planned | 84,461 standard cells after synthesis, 92,446 placed and routed (fillers and taps left out), and the SRAMs | synthesis report, own utilization check |
 | SRAMs | twelve | twelve | floorplan |
-| SLVT share | at most 28% of cells | 8.8% | own check |
-| Starting utilization | 46%, about 1.3:1 | 46.7%, 252.72 x 194.40 um core (50.9% final) | own check |
+| SLVT share | at most 28% of cells | 8.9% | own check |
+| Starting utilization | 46%, about 1.3:1 | 46.7%, 252.72 x 194.40 um core (50.7% final) | own check |
 | Die area | outline at freeze, 51,079 um2 | 51,079.0 um2, 257.04 x 198.72 um | `signoff` goals |
-| Static IR at 1.25 times peak | at most 3% a rail | 1.97% VDD, 2.02% VSS at 111.39 mW | own IR map |
-| Static IR at workload power | at most 2.4% | 1.24% VDD, 1.31% VSS at 87.1 mW | `signoff` ir and power |
+| Static IR at 1.25 times peak | at most 3% a rail | 1.97% VDD, 2.02% VSS at 110.96 mW | own IR map |
+| Static IR at workload power | at most 2.4% | 1.24% VDD, 1.31% VSS at 86.6 mW | `signoff` ir and power |
 | Routing | no marker, no open or short | 0 markers, no open or short | `signoff` routing |
 | DRC | no class beyond a stock block's | passes on the deck's 104 sampled windows of 520; no M9.W.5 marker | `signoff` drc |
 | LVS | every pin on its net | passes (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff` lvs |
@@ -55,7 +52,7 @@ estimated activity and on the plan's SRAM powers.
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff` mutants |
 | Scan shift | every chain flushes | 16 chains, 12,562 flops | own scan shift check |
 | Four-state reset | no control output unknown after reset | passes, and fails on its case | own reset check |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (26 checks passed; clocks and electrical open) | `signoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff` |
 
 The plan put the block at about 50,000 instances. The first synthesis of the
 whole RTL gave about 84,000 cells, and the count was corrected to that in the
@@ -65,16 +62,10 @@ allows at 1.0625 GHz, and three give 4.67.
 
 ## Open items
 
-- One data net is over the slew limit: the scan flop `u_sched.desc_q_data[103]`
-  drives its chain neighbour's scan input and two gates over a long wire
-  (0.382 ns at SS). The ECO's repair of slew with a 20% margin changed nothing
-  on it. F2 had two pins over on other nets.
-- One clock pin of the hold_hash branch has 74.4 ps of clock slew at TT. F2
-  had 53 pins at up to 140.6 ps; the tree stage now moves far-reaching leaf
-  buffers to their sinks (`runs/r10_grid_and_tree.rst`).
-- The clk_core port registers spread 50.4 ps at SS against 47.05 ps, with the
-  descriptor queue's registers latest. F2 met this bar; the change came with
-  the new tree stage and was seen only in this run.
+- Two sign-off margins of F4 are small: hold at FF has 2.2 ps of slack (from
+  `scan_in[4]` into a scan input), and the worst register clock slew at TT is
+  57.4 ps against 60 ps, at the ingress registers beside the payload SRAM's
+  clock pin.
 - The data stage's wait on an open write-back of the same connection cannot
   be shown needed by any bench run, and a proof on the aligner alone shows a
   case that needs it (a segment aborted before its first piece), which the
@@ -91,7 +82,7 @@ allows at 1.0625 GHz, and three give 4.67.
 - The power grid's bump nets form a checkerboard, where the architecture's
   first plan put the rails on alternate rows (`doc/design_review.rst`, P1).
 
-## Release 1.0
+## Release 1.1
 
 `make handoff` builds the hand-off views from the final database into
 `build/handoff/`, and `make signoff` runs it before the sign-off command. The
