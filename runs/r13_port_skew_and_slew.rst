@@ -76,7 +76,7 @@ enable pins at up to 458 ps::
   eco: setup 7.5 ps (0.0), hold -1.0 ps (-1.0), 78 slew and 0 capacitance violations
 
 E6 was stopped in its second round. The present order (commit e62c851, run
-E7) buffered four nets of scan flops and one of a gate in the first round,
+E7) buffered three nets of scan flops and one of a gate in the first round,
 and the resizer repaired the rest::
 
   eco: 26 nets over 320.00 ps less 20%
@@ -118,15 +118,17 @@ The repair at global route reached +10.2 ps on its own estimate and lost it
 again once hold buffers were placed and the changed nets routed. The worst
 paths all end at the descriptor queue: ``desc_valid`` enters with its budget
 of 470 ps after the mean clock arrival and fans out through two buffers to
-the load enables of 128 registers. On F3 those registers were clocked 36 ps
-later than on F4, which that path had used as slack::
+the load enables of the descriptor queue's registers. On F3 those registers
+were clocked about 36 ps later than on F4, which that path had used as
+slack::
 
     63   64.18   97.25   29.48  955.33 v place5553/Y (BUFx6f_ASAP7_75t_SL)
     46   49.19   47.42  139.91 1095.24 v place5551/Y (BUFx24_ASAP7_75t_SL)
                  22.48    0.52 1208.88 ^ u_sched.desc_q_data[99]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
                                 -86.09   slack (VIOLATED)
 
-The ECO's first round closed it with buffers that split the enable's loads.
+The ECO's first round reached +7.6 ps with 11 buffers that split loads and
+47 resized cells, and its second round repaired the one hold miss left.
 
 Sign-off of F4
 ==============
