@@ -178,19 +178,55 @@ $(ECO_FLOW)/stamps/stage.sum: $(ECO_START)/6_final.odb
 # The register unit test runs in the patched copy, and the failing case runs the patched bench on
 # the released RTL, where it must fail on the descriptor wait.
 ECO_CHECKS = $(ECO_BUILD)/checks
-.PHONY: eco-checks eco-handoff eco-signoff
+.PHONY: eco-checks eco-own-checks eco-handoff eco-signoff
 eco-checks: eco-final
+	$(MAKE) --no-print-directory eco-own-checks
+
+# The own checks alone, on an ECO database that is already built
+# They depend on no stamped product, so that make signoff can run them beside the ECO's views.
+eco-own-checks:
 	$(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) checks checks-fails FLOW_BUILD=$(ECO_FLOW) \
 	  CHECKS_BUILD=$(ECO_CHECKS) CHECKS_FLOORPLAN_DB=$(ECO_START)/2_floorplan.odb CHECKS_PLACED_DB=$(ECO_FLOW)/6_final.odb
 	XCHECK_BUILD=$(CURDIR)/$(ECO_BUILD)/integration/xcheck \
 	  XCHECK_REPLACE=rtl/txf_regs_core.sv=$(ECO_SOURCE)/rtl/txf_regs_core.sv bash scripts/reset_xcheck.sh
 	bash $(ECO_SOURCE)/tests/unit/regs/run.sh
 	BUILD=$(CURDIR)/$(ECO_BUILD)/cases/timeout_on_released sh tests/cases/eco1_timeout_on_released.sh
+	$(MAKE) --no-print-directory eco-equiv-point-fails
+
+# Next states that the sign-off command's equiv check leaves undecided, proved by an own check
+# That check gives ABC a fixed conflict limit, which patience does not raise, and leaves the
+# next state of a GHASH product bit, synthesised two ways, undecided (the tool: row of
+# tb/pending). equiv_point.py proves each such register's next-state cone in files.synth equal to
+# the one in the final netlist with ABC's cec. It takes ECO_EQUIV_POINTS, and every register that
+# the command's last equiv run of this configuration left undecided. Both targets read the
+# ECO's built netlists and depend on no stamped product (make eco-final first).
+ECO_EQUIV_POINTS ?= u_aligner.u_ghash.acc[96]
+ECO_EQUIV_LISTED = build/signoff/markeb_txf_$(ECO_NAME)/equiv/points.txt
+ECO_EQUIV_OUT = $(ECO_BUILD)/equiv_point
+.PHONY: eco-equiv-point eco-equiv-point-fails
+eco-equiv-point:
+	@mkdir -p $(ECO_EQUIV_OUT)
+	python3 scripts/equiv_point.py --liberty $(ECO_LIBERTY) --synth $(ECO_FLOW)/1_synth.v --final $(ECO_FLOW)/6_final.v \
+	  --hold scan_en=0 scan_mode=0 --out $(ECO_EQUIV_OUT)/final --register $(foreach register,$(sort $(ECO_EQUIV_POINTS) \
+	  $(shell sed -n 's/^undecided registers //p' $(ECO_EQUIV_LISTED) 2>/dev/null)),'$(register)') | tee $(ECO_EQUIV_OUT)/final.log
+
+# Fail the own check on a final netlist with one XOR gate of the first register's cone made an XNOR
+eco-equiv-point-fails:
+	@mkdir -p $(ECO_EQUIV_OUT)
+	python3 tests/cases/equiv_point_flip.py $(ECO_FLOW)/6_final.v '$(firstword $(ECO_EQUIV_POINTS))' $(ECO_EQUIV_OUT)/flip.v
+	@if python3 scripts/equiv_point.py --liberty $(ECO_LIBERTY) --synth $(ECO_FLOW)/1_synth.v --final $(ECO_EQUIV_OUT)/flip.v \
+	    --hold scan_en=0 scan_mode=0 --out $(ECO_EQUIV_OUT)/flip --register '$(firstword $(ECO_EQUIV_POINTS))' \
+	    > $(ECO_EQUIV_OUT)/flip.log; then \
+	  echo "equiv_point: passed a final netlist with an XOR made an XNOR"; exit 1; \
+	fi
+	@grep "FAIL .*: Networks are NOT EQUIVALENT" $(ECO_EQUIV_OUT)/flip.log
+	@rm $(ECO_EQUIV_OUT)/flip.v
+	@echo "equiv_point: failed on the final netlist with an XOR made an XNOR, as it must"
 
 # Hand-off views of the ECO's database, beside the release's
 # The ECO's configuration holds its LEF and timing models to the release's committed ones.
 eco-handoff: eco-final
-	$(MAKE) --no-print-directory handoff FLOW_BUILD=$(ECO_FLOW)
+	$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(ECO_FLOW)
 
 # Sign-off of the ECO, alone, as make signoff runs the release's
 eco-signoff: eco-handoff

@@ -6,9 +6,13 @@ OPENROAD ?= openroad
 STA ?= sta
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export FLOW_HOME
-HANDOFF_BUILD ?= $(patsubst %/flow,%/handoff,$(FLOW_BUILD))
+# The views come from HANDOFF_FLOW's final database. It is a variable of its own, so that another
+# database (an ECO's) gets views without the flow's rules taking its folder for their own.
+HANDOFF_FLOW ?= $(FLOW_BUILD)
+HANDOFF_BUILD ?= $(patsubst %/flow,%/handoff,$(HANDOFF_FLOW))
 HANDOFF_CORES ?= 3
-HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_BUILD) NUM_CORES=$(HANDOFF_CORES) $(OPENROAD) -no_init -exit -threads $(HANDOFF_CORES)
+HANDOFF_RUN = FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_BUILD) NUM_CORES=$(HANDOFF_CORES) \
+  $(OPENROAD) -no_init -exit -threads $(HANDOFF_CORES)
 HANDOFF_SCRIPTS = flow/scripts/load.tcl flow/settings.tcl
 HANDOFF_LIB_CORNERS ?= SS TT FF
 HANDOFF_CORNER_SS = slow
@@ -27,7 +31,7 @@ handoff: $(HANDOFF_VIEWS) handoff-check handoff-check-fails handoff-compare
 
 # Inputs of each product, hashed by content
 # The final database and its parasitics are hashed once, into the stamp named final.
-HANDOFF_INPUTS_final = $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final_slow.spef $(FLOW_BUILD)/6_final_fast.spef
+HANDOFF_INPUTS_final = $(HANDOFF_FLOW)/6_final.odb $(HANDOFF_FLOW)/6_final_slow.spef $(HANDOFF_FLOW)/6_final_fast.spef
 HANDOFF_INPUTS_lef = flow/scripts/handoff_lef.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_BUILD)/stamps/final.sum
 HANDOFF_INPUTS_netlist = flow/scripts/handoff_netlist.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_BUILD)/stamps/final.sum
 HANDOFF_INPUTS_sdc = flow/scripts/8_sdc.tcl $(HANDOFF_SCRIPTS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_BUILD)/stamps/final.sum
@@ -50,12 +54,12 @@ $(HANDOFF_BUILD)/stamps/compare.sum: $(HANDOFF_MODELS)
 
 # Layout and parasitics, copied
 # The kit has one set of extraction rules, so every corner's file holds the same parasitics.
-$(HANDOFF_BUILD)/markeb_txf.gds: $(FLOW_BUILD)/6_final.gds
+$(HANDOFF_BUILD)/markeb_txf.gds: $(HANDOFF_FLOW)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF_BUILD)/markeb_txf_%.spef: $(HANDOFF_BUILD)/stamps/final.sum
 	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/6_final_$(if $(filter FF,$*),fast,slow).spef $@
+	cp $(HANDOFF_FLOW)/6_final_$(if $(filter FF,$*),fast,slow).spef $@
 
 # Abstract
 $(HANDOFF_BUILD)/markeb_txf.lef: $(HANDOFF_BUILD)/stamps/lef.sum
@@ -89,7 +93,7 @@ $(HANDOFF_BUILD)/compare/model_vs_block.md: $(HANDOFF_BUILD)/stamps/compare.sum
 	for corner in $(foreach name,$(HANDOFF_LIB_CORNERS),$(HANDOFF_CORNER_$(name))); do \
 	  HANDOFF_CORNER=$$corner HANDOFF_SIDE=block $(HANDOFF_RUN) -log $(HANDOFF_BUILD)/logs/ports_block_$$corner.log \
 	    flow/scripts/handoff_ports.tcl || exit 1; \
-	  HANDOFF_DIR=$(HANDOFF_BUILD) HANDOFF_CORNER=$$corner HANDOFF_SIDE=model $(STA) -no_init -no_splash -exit \
+	  FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF_BUILD) HANDOFF_CORNER=$$corner HANDOFF_SIDE=model $(STA) -no_init -no_splash -exit \
 	    flow/scripts/handoff_ports.tcl > $(HANDOFF_BUILD)/logs/ports_model_$$corner.log || exit 1; \
 	done
 	python3 flow/scripts/handoff_table.py $(@D) $(HANDOFF_LIB_CORNERS) > $@.new
