@@ -18,7 +18,7 @@
  resets          core reset alone while a segment leaves, once with a register read in    0.8
                  flight and once with one in the first cycle after it, register reset
                  alone in six phases of the handshake with traffic running, both resets
-@@ -308,6 +309,49 @@
+@@ -308,6 +309,50 @@
  128) passes, which makes the flop redundant. It is committed as the proof
  ingress_oversize in ``tests/formal`` and runs in CI with ``make formal``.
  
@@ -43,12 +43,13 @@
 +Both delays are measured from the segment's last beat on ``s_axis``, the last
 +event at the ports before the wait. The wait starts when the scheduler reaches
 +the record start, which it can do only after that beat is in the payload
-+buffer, so the first segment waits a few cycles less than 4,000. The
-+specification gives neither the delay from the last beat to the record start
-+nor the delay from the end of the wait to ``resync_valid``, so it does not fix
-+the cycle at which the resync appears. The bench therefore checks that the
-+resync is not seen sooner than 4,096 cycles after the last beat, and prints the
-+delays that it measured. At its default seed test=registers prints::
++buffer, so the first segment waits a few cycles less than 4,000. The interface
++specification (Register map) gives the cycle of the resync for a segment that
++begins at a record start and finds the block idle: ``resync_valid`` rises
++DESC_TIMEOUT + 9 core cycles after the edge that takes the segment's last
++beat. The bench checks that the second segment's resync comes exactly 4,105
++cycles after its last beat, and prints the delays that it measured. At its
++default seed test=registers prints::
 +
 +    registers: descriptor taken 4001 cycles after the last beat, the record left whole
 +    registers: time-out resync 4105 cycles after the segment's last beat
@@ -180,14 +181,14 @@
 +    wait_last_input_beat();
 +    wait_resyncs();
 +
-+    // Check the resync against a lower bound only. The wait starts when the scheduler reaches the record start,
-+    // after the last beat is stored, and lasts DESC_TIMEOUT cycles. Neither the delay to the record start nor
-+    // the one from the time-out to resync_valid is given, so no exact cycle can be expected at the port.
++    // Check the resync's cycle. The interface specification (Register map) gives it for a segment that begins at a
++    // record start and finds the block idle: resync_valid rises DESC_TIMEOUT + 9 core cycles after the edge that
++    // takes the segment's last beat.
 +    delay = wait_resync - wait_last_beat;
 +    $display("registers: time-out resync %0d cycles after the segment's last beat", delay);
-+    if (delay < DESC_TIMEOUT_RESET) begin
-+      fail($sformatf("segment timed out %0d cycles after its last beat with DESC_TIMEOUT at its reset value, sooner than %0d",
-+                     delay, DESC_TIMEOUT_RESET));
++    if (delay != DESC_TIMEOUT_RESET + TIMEOUT_TO_RESYNC) begin
++      fail($sformatf("segment timed out %0d cycles after its last beat with DESC_TIMEOUT at its reset value, not %0d",
++                     delay, DESC_TIMEOUT_RESET + TIMEOUT_TO_RESYNC));
 +    end
 +
 +    // Restart at the record and go on
@@ -253,15 +254,17 @@
        check_all();
 --- a/tb/txf_tb_model_pkg.sv
 +++ b/tb/txf_tb_model_pkg.sv
-@@ -14,6 +14,7 @@
+@@ -14,6 +14,9 @@
  
    localparam int POOL_ENTRIES = 32;
    localparam int MAX_SEGMENT = 2048;
 +  localparam int DESC_TIMEOUT_RESET = 4096;
++  // Cycles from a segment's last beat to its time-out resync beyond DESC_TIMEOUT (interface specification)
++  localparam int TIMEOUT_TO_RESYNC = 9;
  
    // Salt of the input bytes, set once a run
    logic [31:0] byte_salt = 32'h5a17_c3e1;
-@@ -201,7 +202,7 @@
+@@ -201,7 +204,7 @@
        desc_dropped = '0;
        seg_dropped = '0;
        resync_count = '0;

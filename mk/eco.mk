@@ -231,3 +231,14 @@ eco-handoff: eco-final
 # Sign-off of the ECO, alone, as make signoff runs the release's
 eco-signoff: eco-handoff
 	signoff run signoff/markeb_txf_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/markeb_txf_eco1
+
+# Copy the ECO's timing models into views/eco1/ for committing
+# The ECO's abstract is compared with release 1.1's committed one, and copied only if it differs.
+.PHONY: eco-handoff-views
+eco-handoff-views: eco-final
+	$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(ECO_FLOW)
+	@mkdir -p views/$(ECO_NAME)
+	cp $(ECO_BUILD)/handoff/markeb_txf_SS.lib $(ECO_BUILD)/handoff/markeb_txf_TT.lib $(ECO_BUILD)/handoff/markeb_txf_FF.lib views/$(ECO_NAME)/
+	@if cmp -s $(ECO_BUILD)/handoff/markeb_txf.lef views/markeb_txf.lef; then \
+	  echo "eco: the ECO's abstract equals release 1.1's views/markeb_txf.lef byte for byte"; \
+	else cp $(ECO_BUILD)/handoff/markeb_txf.lef views/$(ECO_NAME)/; echo "eco: the ECO's abstract differs from release 1.1's, copied"; fi

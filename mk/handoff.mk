@@ -118,7 +118,9 @@ handoff-check-fails: $(HANDOFF_BUILD)/markeb_txf.lef $(HANDOFF_BUILD)/markeb_txf
 	@echo "lef_abstract: failed the abstract with holes, as it must"
 
 # Copy the abstract and the models into views/ for committing
+# HANDOFF_VIEWS_DIR is views/ for release 1.1 and views/eco1/ for the ECO's database.
+HANDOFF_VIEWS_DIR ?= views
 handoff-views: $(HANDOFF_BUILD)/markeb_txf.lef $(HANDOFF_MODELS)
-	@mkdir -p views
-	cp $^ views/
-	@echo "handoff: copied $(notdir $^) into views/"
+	@mkdir -p $(HANDOFF_VIEWS_DIR)
+	cp $^ $(HANDOFF_VIEWS_DIR)/
+	@echo "handoff: copied $(notdir $^) into $(HANDOFF_VIEWS_DIR)/"

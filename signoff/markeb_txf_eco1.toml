@@ -66,13 +66,13 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, asserted at once and released through each domain's reset synchronizer"
 
-# Hand-off views of the ECO, held to release 1.1's committed ones
+# Hand-off views of the ECO: its abstract equals release 1.1's, its timing models are its own
 [[rebuilt]]
 committed = "views/markeb_txf.lef"
 built = "build/eco1/handoff/markeb_txf.lef"
 
 [[rebuilt]]
-committed = "views/markeb_txf_*.lib"
+committed = "views/eco1/markeb_txf_*.lib"
 built = "build/eco1/handoff/markeb_txf_*.lib"
 
 # Release 1.1's final database as the start of the ECO
