@@ -5,7 +5,7 @@ SHELL := /bin/bash
 THREADS ?= 6
 CONFIG := signoff/markeb_txf.toml
 
-.PHONY: all test ci-function ci-layout ci-stage ci-early ci-floorplan signoff reset-xcheck reset-xcheck-fails bench-rules-fails unit clean
+.PHONY: all test ci-function ci-layout ci-stage ci-early ci-floorplan signoff handoff reset-xcheck reset-xcheck-fails bench-rules-fails unit clean
 
 all: test
 
@@ -73,6 +73,11 @@ ci-floorplan: $(FLOW_BUILD)/5_place.odb
 	@grep "FAIL pins/s_axis_tdata" $(FLOW_BUILD)/cases/move_pin.log
 	@echo "ci: check_floorplan failed on the moved pin, as it must"
 
+# Hand-off views of release 1.1's final database in build/handoff, and of the ECO's in build/eco1/handoff
+handoff:
+	$(MAKE) --no-print-directory handoff-build
+	$(MAKE) --no-print-directory eco-handoff
+
 # Sign off release 1.1 and its ECO: each flow, the hand-off views and the own checks, then the sign-off command alone
 # Release 1.1's flow to GDS and the ECO's synthesis run first, side by side. Then release 1.1's hand-off views and
 # own checks run beside the ECO's stage, three own checks at a time, and the ECO's views and own checks follow. Their
@@ -103,18 +108,18 @@ signoff:
 	echo "signoff: release 1.1's flow and the ECO's synthesis started at $$(date -u +%H:%M:%S)"; \
 	$(MAKE) --no-print-directory -j 2 flow-final eco-synth || exit 1; \
 	echo "signoff: hand-off views, own checks and the ECO's stage started at $$(date -u +%H:%M:%S), logs in build/logs"; \
-	$(MAKE) --no-print-directory handoff > build/logs/handoff.log 2>&1 & handoff_pid=$$!; \
+	$(MAKE) --no-print-directory handoff-build > build/logs/handoff.log 2>&1 & handoff_pid=$$!; \
 	$(MAKE) --no-print-directory -k -j $(OWN_CHECKS_BESIDE_ECO) $(OWN_CHECKS) > build/logs/own-checks.log 2>&1 & checks_pid=$$!; \
 	$(MAKE) --no-print-directory eco-final $(addprefix -o ,$(FLOW_FINAL_FILES)) > build/logs/eco.log 2>&1 & eco_pid=$$!; \
-	if ! wait $$handoff_pid; then status=1; tail -n 20 build/logs/handoff.log; echo "signoff: make handoff failed"; fi; \
+	if ! wait $$handoff_pid; then status=1; tail -n 20 build/logs/handoff.log; echo "signoff: release 1.1's views failed"; fi; \
 	if ! wait $$checks_pid; then status=1; echo "signoff: some own checks failed"; fi; \
 	if ! wait $$eco_pid; then tail -n 20 build/logs/eco.log; echo "signoff: the ECO's stage failed"; exit 1; fi; \
 	grep -E "^eco: (FAIL|wrote)|_ps" build/logs/eco.log | grep -v "^ " || true; \
 	echo "signoff: the ECO's views and own checks started at $$(date -u +%H:%M:%S)"; \
-	$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(ECO_FLOW) $(addprefix -o ,$(FLOW_FINAL_FILES) $(ECO_FINAL_FILES)) \
+	$(MAKE) --no-print-directory handoff-build HANDOFF_FLOW=$(ECO_FLOW) $(addprefix -o ,$(FLOW_FINAL_FILES) $(ECO_FINAL_FILES)) \
 	  > build/logs/eco-handoff.log 2>&1 & handoff_pid=$$!; \
 	$(MAKE) --no-print-directory -k eco-own-checks > build/logs/eco-checks.log 2>&1 & checks_pid=$$!; \
-	if ! wait $$handoff_pid; then status=1; tail -n 20 build/logs/eco-handoff.log; echo "signoff: make eco-handoff failed"; fi; \
+	if ! wait $$handoff_pid; then status=1; tail -n 20 build/logs/eco-handoff.log; echo "signoff: the ECO's views failed"; fi; \
 	if ! wait $$checks_pid; then status=1; echo "signoff: some own checks of the ECO failed"; fi; \
 	for log in own-checks eco-checks; do \
 	  grep -E "^[a-z_]+: (PASS|FAIL)|failed on .*, as it must|XCHECK (PASS|FAIL)|^(PASS|FAIL) " build/logs/$$log.log | sed "s/^/$$log: /" || true; \
@@ -154,4 +159,4 @@ unit:
 	for test in tests/unit/*/run.sh; do bash $$test; done
 
 clean:
-	rm -rf build/flow build/handoff build/signoff build/logs
+	rm -rf build/flow build/handoff build/eco1 build/signoff build/logs

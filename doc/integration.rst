@@ -341,7 +341,11 @@ run F4 the furthest from the mean is ``u_sched.restart_recseq[108]``, at
 47.05 ps (5% of the period). The timing models time every port against its
 own register, so the spread is seen when you time the top with them.
 
-``make handoff`` builds the views into ``build/handoff/``.
+``make handoff`` builds the views of release 1.1 into ``build/handoff/`` and
+those of release 1.2 into ``build/eco1/handoff/``. Release 1.2's abstract is
+byte for byte release 1.1's; its timing models differ from 1.1's by at most
+0.024 ps (run E8's views, compared with ``views/``), and are committed in
+``views/eco1/``.
 
 =====================  =================================================================
 View                   Contents

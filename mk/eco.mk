@@ -226,7 +226,7 @@ eco-equiv-point-fails:
 # Hand-off views of the ECO's database, beside the release's
 # The ECO's configuration holds its LEF and timing models to the release's committed ones.
 eco-handoff: eco-final
-	$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(ECO_FLOW)
+	$(MAKE) --no-print-directory handoff-build HANDOFF_FLOW=$(ECO_FLOW)
 
 # Sign-off of the ECO, alone, as make signoff runs the release's
 eco-signoff: eco-handoff
@@ -236,7 +236,7 @@ eco-signoff: eco-handoff
 # The ECO's abstract is compared with release 1.1's committed one, and copied only if it differs.
 .PHONY: eco-handoff-views
 eco-handoff-views: eco-final
-	$(MAKE) --no-print-directory handoff HANDOFF_FLOW=$(ECO_FLOW)
+	$(MAKE) --no-print-directory handoff-build HANDOFF_FLOW=$(ECO_FLOW)
 	@mkdir -p views/$(ECO_NAME)
 	cp $(ECO_BUILD)/handoff/markeb_txf_SS.lib $(ECO_BUILD)/handoff/markeb_txf_TT.lib $(ECO_BUILD)/handoff/markeb_txf_FF.lib views/$(ECO_NAME)/
 	@if cmp -s $(ECO_BUILD)/handoff/markeb_txf.lef views/markeb_txf.lef; then \

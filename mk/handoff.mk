@@ -25,9 +25,10 @@ HANDOFF_CONSTRAINTS = constraints/markeb_txf_common.tcl constraints/markeb_txf_f
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_BUILD)/markeb_txf,.gds .lef .v _func.sdc _shift.sdc) $(HANDOFF_MODELS) \
   $(foreach name,$(HANDOFF_LIB_CORNERS),$(HANDOFF_BUILD)/markeb_txf_$(name).spef)
 
-.PHONY: handoff handoff-compare handoff-check handoff-check-fails handoff-views FORCE
+.PHONY: handoff-build handoff-compare handoff-check handoff-check-fails handoff-views FORCE
 
-handoff: $(HANDOFF_VIEWS) handoff-check handoff-check-fails handoff-compare
+# The views of one database, HANDOFF_FLOW's; make handoff builds release 1.1's and the ECO's
+handoff-build: $(HANDOFF_VIEWS) handoff-check handoff-check-fails handoff-compare
 
 # Inputs of each product, hashed by content
 # The final database and its parasitics are hashed once, into the stamp named final.
