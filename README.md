@@ -94,10 +94,18 @@ allows at 1.0625 GHz, and three give 4.67.
   first ABC call of R1 waited 23 minutes for a slot, so the margin depends on
   the command's own scheduling, which no setting of the project reaches
   (`runs/r14_repeatable_signoff.rst`).
-- The ECO's bench case checks the time-out resync against a lower bound only.
-  The specification starts the wait at an event that the ports do not show
-  and gives no delay from the segment's last beat, so it fixes no cycle at
-  the ports (`tb/README.rst` of the ECO's bench patch).
+- Release 1.2's equiv check is open on a `tool:` row of `tb/pending`. The
+  check gives ABC a fixed 50,000 conflicts a point, which patience does not
+  raise, and leaves the next state of `u_aligner.u_ghash.acc[96]` undecided:
+  the second synthesis built that GHASH product bit another way, and the ECO
+  keeps the routed one. The own check `make eco-equiv-point`
+  (`scripts/equiv_point.py`) stands in: it proves that register's next-state
+  cone in the resynthesised netlist equal to the one in the ECO's final
+  netlist with ABC's `cec`, and every register that the command's last run
+  left undecided, and it fails on a netlist with one XOR of the cone made an
+  XNOR (`make eco-equiv-point-fails`). Because of the open row the ECO's
+  configuration ends in SIGNOFF OPEN, not SIGNOFF PASS, and its `--release`
+  run, which allows nothing open, has not run.
 
 ## Release 1.1
 
@@ -220,9 +228,13 @@ and 40 minutes, pinned to five cores beside other work.
 | `make unit` | the unit tests under `tests/unit` |
 | `make flow-place` | the flow through placement; each stage is redone when the content of its inputs changes |
 | `make flow-final` | the flow to the final database, DEF, netlist, SPEF and GDS (about two and a half hours on eight threads) |
-| `make handoff` | the hand-off views from the final database, the check of the abstract and its failing case, and the comparison of the models with the block |
+| `make handoff` | the hand-off views of release 1.1's final database in `build/handoff` and of the ECO's in `build/eco1/handoff`, each with the check of the abstract and its failing case, and the comparison of the models with the block |
 | `make formal` | the proofs and their failing cases |
-| `make signoff` | `flow-final`, then `handoff` beside the project's own checks (clock tree, SLVT share, utilization, IR map, scan shift, four-state reset check, proofs, the bench's integration-rule cases), each with its failing case, and then the whole `signoff` run alone; outside CI |
+| `make eco-final` | the ECO on release 1.1's final database: the patched copy, its synthesis, the cones, the stage, extraction, GDS and the timing before and after |
+| `make eco-checks` | the own checks on the ECO's database, the four-state reset check and register unit test of the patched copy, the bench case on the released RTL, and the failing case of the equiv stand-in |
+| `make eco-equiv-point` | the own check that stands in for the ECO's open equiv item (`tb/pending`) |
+| `make eco-handoff-views` | the ECO's hand-off views, with its timing models copied into `views/eco1/` |
+| `make signoff` | release 1.1's flow and the ECO's synthesis, then release 1.1's hand-off views and own checks beside the ECO's stage, then the ECO's views and own checks, then the whole `signoff` run alone on each configuration, and the equiv stand-in; fails if any of them fails; outside CI |
 
 The four-state reset check (`make reset-xcheck`) runs the top in Icarus through
 each reset at its minimum length and fails when a control output is unknown on
