@@ -143,14 +143,10 @@ $(foreach label,before after,$(foreach mode,$(ECO_MODES),$(eval $(call eco_timin
 ECO_TIMING_REPORTS = $(foreach label,before after,$(foreach mode,$(ECO_MODES),$(ECO_FLOW)/reports/$(ECO_NAME)_timing_$(label)_$(mode).txt))
 
 # Compare the timing after the ECO with the release's
-# Every slack must stay at least 0, and the scan_in[4] hold path must not lose slack.
-$(ECO_FLOW)/reports/$(ECO_NAME)_timing.txt: $(ECO_TIMING_REPORTS)
-	grep -h "_ps" $^ | grep -v "^ " > $@
-	@awk '($$5 == "wns_ps" && $$6 < 0) || ($$5 == "desc_timeout" && $$7 < 0) { print "eco: FAIL " $$0; bad = 1 } \
-	  $$4 == "scan_in[4]" { slack[$$1 "_" $$2] = $$6 } \
-	  END { for (mode in slack) if (mode ~ /^after/) { before = slack["before_" substr(mode, 7)]; \
-	    if (slack[mode] < before) { print "eco: FAIL scan_in[4] hold slack " slack[mode] " ps against " before; bad = 1 } } \
-	    exit bad }' $@
+# Every slack must stay at least 0, and the scan_in[4] hold path must not lose slack (scripts/eco_timing.awk).
+$(ECO_FLOW)/reports/$(ECO_NAME)_timing.txt: $(ECO_TIMING_REPORTS) scripts/eco_timing.awk
+	grep -h "_ps" $(ECO_TIMING_REPORTS) | grep -v "^ " > $@
+	@awk -f scripts/eco_timing.awk $@
 	@echo "eco: wrote $@"
 
 # GDS of the ECO, streamed as the release's is
@@ -191,7 +187,31 @@ eco-own-checks:
 	  XCHECK_REPLACE=rtl/txf_regs_core.sv=$(ECO_SOURCE)/rtl/txf_regs_core.sv bash scripts/reset_xcheck.sh
 	bash $(ECO_SOURCE)/tests/unit/regs/run.sh
 	BUILD=$(CURDIR)/$(ECO_BUILD)/cases/timeout_on_released sh tests/cases/eco1_timeout_on_released.sh
-	$(MAKE) --no-print-directory eco-equiv-point-fails
+	$(MAKE) --no-print-directory eco-equiv-point-fails eco-guards-fails
+
+# Fail the stage's own guards on bad inputs
+# The splice must refuse wires that the router changed outside the window less its guard: it runs
+# on the stage's window with the window's box shrunk by 15 um a side. The timing comparison must
+# refuse a negative slack and a scan_in[4] hold path that lost slack (tests/cases/eco_timing_worse.txt).
+ECO_GUARD_CASES = $(ECO_BUILD)/cases/guards
+.PHONY: eco-guards-fails
+eco-guards-fails:
+	@mkdir -p $(ECO_GUARD_CASES)
+	awk '{ print $$1 + 15000, $$2 + 15000, $$3 - 15000, $$4 - 15000 }' $(ECO_FLOW)/$(ECO_NAME)_window.box > $(ECO_GUARD_CASES)/small.box
+	@if python3 scripts/eco_window.py splice --window $(ECO_FLOW)/$(ECO_NAME)_window.def \
+	    --routed $(ECO_FLOW)/$(ECO_NAME)_window_routed.def --nets $(ECO_FLOW)/$(ECO_NAME)_nets.txt \
+	    --box $(ECO_GUARD_CASES)/small.box --tcl $(ECO_GUARD_CASES)/wires.tcl > $(ECO_GUARD_CASES)/splice.log 2>&1; then \
+	  echo "eco_window: spliced wires outside a window shrunk by 15 um a side"; exit 1; \
+	fi
+	@grep "FAIL .* outside the window less its guard" $(ECO_GUARD_CASES)/splice.log
+	@echo "eco_window: failed on the shrunk window, as it must"
+	@if awk -f scripts/eco_timing.awk tests/cases/eco_timing_worse.txt > $(ECO_GUARD_CASES)/timing.log; then \
+	  echo "eco_timing: passed a report with negative slack and less scan_in[4] hold slack"; exit 1; \
+	fi
+	@grep -q "FAIL after func slow setup wns_ps -1.2" $(ECO_GUARD_CASES)/timing.log
+	@grep -q "FAIL after func slow setup desc_timeout slack_ps -0.5" $(ECO_GUARD_CASES)/timing.log
+	@grep "FAIL scan_in\[4\] hold slack 19.0 ps against 20.5 in func" $(ECO_GUARD_CASES)/timing.log
+	@echo "eco_timing: failed on the worse report, as it must"
 
 # Next states that the sign-off command's equiv check leaves undecided, proved by an own check
 # That check gives ABC a fixed conflict limit, which patience does not raise, and leaves the
