@@ -1,0 +1,118 @@
+==============================================
+S4 to S6: release 1.2 from a clean checkout
+==============================================
+
+Release 1.2 is release 1.1 with functional ECO 1 (DESC_TIMEOUT resets to
+4,096, record r15). This record holds the ECO configuration's first whole
+sign-off run (S4) and the clean-checkout build of release 1.2: ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone of commit 090d20b with ``build/``
+linked to an empty folder, which rebuilt release 1.1 (F5), its ECO (E9) and
+ran the sign-off command on both configurations (S5 and S6).
+
+S4: the ECO configuration on E8's database
+==========================================
+
+``signoff run signoff/markeb_txf_eco1.toml -j 7`` ran on E8's database and
+views, pinned to seven of the fifteen cores while the clean-checkout build
+ran on the others. The patched copy held the bench patch of commit 090d20b,
+whose time-out case checks the resync's cycle exactly. Every check passed
+except two::
+
+    OPEN  equiv        5 of 6 items passed, 2026 s
+            error registers: 1 of 12574 registers' next states are undecided: u_aligner.u_ghash.acc[96] [open: tool: ...]
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for markeb_txf_eco1: run once with --record, and commit it
+    SIGNOFF FAIL markeb_txf_eco1 (not signed off): 28 passed; failed: record; open: equiv; not applicable: lock, antenna, levels, faults
+
+The record check fails until a run with ``--record`` writes the
+configuration's row, which S6 did. The lock check had nothing to compare in
+that checkout's folder, which has no lock beside it; S5 and S6 compared it.
+
+equiv
+-----
+
+The check compares the ECO's final netlist with ``files.synth``, the
+resynthesised patched RTL. The second synthesis mapped the whole block anew
+(of 83,947 cells that keep their names, 12,589 keep their master and nets,
+record r15), while the ECO keeps every routed gate but the five that it
+replaced. For 12,573 of 12,574 registers the check proved the next state
+equal. For ``u_aligner.u_ghash.acc[96]``, a bit of the GHASH product, its ABC
+call (``&fraig -x -C 50000; &sat -a -z -C 50000``) stopped at the fixed limit
+of 50,000 conflicts a point, and the point stayed undecided. The limit is a
+constant of the command, which ``patience`` does not raise, and no setting of
+the configuration reaches it. The project's configuration cannot change the
+ECO's netlist without changing the design: making the layout's cone equal to
+the new synthesis would replace the routed cone, 462 nets of the final netlist,
+for no change of function, against the ECO's targets of at most 20 cells added and removed.
+The item is therefore open on a ``tool:`` row of ``tb/pending``, and its own
+stand-in is ``make eco-equiv-point``.
+
+``scripts/equiv_point.py`` reads both netlists with the cells' Liberty
+functions, takes the next-state cone of each named register with every
+register output, SRAM output and input port as a free input paired by name
+(``scan_en`` and ``scan_mode`` held at 0, as the check holds them), writes
+each cone as a module of its own, and runs ABC's ``cec`` on the two with a
+limit of 10,000,000 conflicts a node. It takes the registers of
+``ECO_EQUIV_POINTS`` and every register that the command's last equiv run
+listed as undecided in ``points.txt``. On E8's netlists::
+
+    equiv_point: u_aligner.u_ghash.acc[96]: 1 inputs are in one cone only: register u_aligner.fifo_data[48] (21 s)
+    equiv_point: u_aligner.u_ghash.acc[96]: 525 nets in files.synth and 462 in the final netlist, 137 inputs (21 s)
+    equiv_point: PASS u_aligner.u_ghash.acc[96]: next state proved equal (ABC cec, 10000000 conflicts a node) (24 s)
+
+The proof itself took 3.8 s. An input that only one cone reads is left free in
+the other, so a function that depends on it would differ there. Its failing
+case (``make eco-equiv-point-fails``) turns the first XOR gate found walking
+back from the register's data pin into an XNOR in a copy of the final
+netlist, and the check then fails with ABC's counterexample::
+
+    equiv_point_flip: _139270_ XNOR2x2_ASAP7_75t_SL -> XOR2x2_ASAP7_75t_SL, 3 gates from u_aligner.u_ghash.acc[96]
+    equiv_point: FAIL u_aligner.u_ghash.acc[96]: Networks are NOT EQUIVALENT.  Time =     0.00 sec; see build/eco1/equiv_point/flip/point0_abc.log
+
+The stand-in proves the next state only. The register's clock, edge, reset and
+set were proved by the command's own check (its items clocks and resets
+passed), and so was every other register.
+
+Other checks of S4
+------------------
+
+==============  ============================================================
+Check           Result
+==============  ============================================================
+rebuilt         passes: the ECO's abstract equals ``views/markeb_txf.lef``; its timing models equal ``views/eco1/``
+frozen          passes, 10 of 10: 5 cells added, 5 removed, 0 resized, 0 moved, 16 nets rerouted
+bench           passes, 16 of 16, with the exact time-out cycle; 4.668 and 4.048 cycles a block
+coverage        passes, 99.2% of lines, 98.4% of branches
+mutants         passes, 30 of 30, 19 of 20 in control logic
+gatesim         passes, 24 of 24 runs on both netlists
+rtl             passes; 130 of 39,270 compare points rest on 20,000 random cycles
+crossings       passes, 7 of 7
+lvs             passes, 7 of 7
+drc             passes on the deck's 104 sampled windows of 520
+routing         passes, 6 of 6, 0 router violations
+timing group    passes: setup +8.0 ps at SS, hold +2.2 ps at FF, both modes
+power, ir       pass: 86.56 mW on the workload, 1.31% of drop
+grid            passes, 7 of 7
+goals           passes, 6 of 6
+==============  ============================================================
+
+The rtl check left 130 of 39,270 compare points to its random cycles: the 128
+bits of ``u_aligner.u_ghash.acc`` and ``u_ingress.queue_bytes[2][1]`` and
+``[3][1]``. Release 1.1's run S3 left 129, the same 128 and
+``u_ingress.queue_bytes[2][1]`` (``points.txt`` of each run's rtl folder).
+
+The ECO's timing models
+=======================
+
+The ECO's abstract came out byte for byte as release 1.1's
+``views/markeb_txf.lef``. Its three timing models did not: 2,289, 2,293 and
+2,301 of their 21,958 lines differ at SS, TT and FF, every one in the last
+digits of a number, by 0.024 at most (0.054% of the value). The models are
+written from each database's own parasitics, and the ECO's were extracted
+anew. ``views/eco1/`` holds the ECO's models (``make eco-handoff-views``),
+and the ECO's configuration holds its built models to them.
+
+The clean-checkout build
+========================
+
+RESULTS

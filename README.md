@@ -162,7 +162,7 @@ It took 59 minutes and ended in SIGNOFF PASS with the same figures (run R1).
 
 ## Release 1.2, in progress
 
-Release 1.2 will be release 1.1 with one functional ECO: DESC_TIMEOUT resets to
+Release 1.2 is release 1.1 with one functional ECO: DESC_TIMEOUT resets to
 4,096 core cycles instead of 1,024 (`doc/interface.rst`, Register map). The
 RTL and the locked testbench stay as released. The change comes as patches in
 `eco/` (RTL, bench, reference model and register unit test), which
@@ -172,28 +172,48 @@ registers whose next state changed by simulating both netlists and proving each
 cut, copies only the new logic into F4's final database, routes the changed
 nets in a window with every other cell locked, and writes the ECO's database,
 netlist, SPEF and GDS under `build/eco1/flow` (`runs/r15_eco1_desc_timeout.rst`).
-`make eco-checks`, `make eco-handoff` and `make eco-signoff` run the own
-checks, the hand-off views and the sign-off command on the ECO's database, with
-its own configuration `signoff/markeb_txf_eco1.toml`. `make signoff` does not
-run them yet.
+The ECO has its own configuration, `signoff/markeb_txf_eco1.toml`, which
+includes the same locked limits, takes the patched copy as its design and
+the resynthesised netlist as `files.synth`, holds the ECO to F4's database in
+a `[frozen]` table and sets the ECO's targets as goals. `make signoff` builds
+and signs off both releases (see Sign-off from a clean checkout).
 
 | ECO target | Bound | Run E8 | Source |
 |---|---|---|---|
 | cells_moved | at most 0 | 0 | `signoff` frozen |
 | cells_added | at most 20 | 5 | `signoff` frozen |
 | cells_removed | at most 20 | 5 | `signoff` frozen |
+| cells_resized | none set | 0 | `signoff` frozen |
 | nets_rerouted | at most 200 | 16 | `signoff` frozen |
 | Setup at SS, hold at FF | slack at least 0 | +8.0 ps, +2.2 ps, as 1.1 | `signoff` slack |
-| Scan shift | every chain flushes | 16 chains, 12,562 flops | own scan shift check, on E8's final netlist |
+| desc_valid into the descriptor queue, setup at SS | slack at least 0 | +78.7 ps before and after | `make eco-final` timing |
+| scan_in[4] hold at FF | no less than before | +20.5 ps func, +7.1 ps shift, before and after | `make eco-final` timing |
+| Scan shift | every chain flushes | 16 chains, 12,562 flops | own scan shift check |
 
-Release 1.2 is not signed off. E8 passed the sign-off checks frozen,
-structure, placement, routing and the timing group, and the patched copy
-passed design, bench, coverage and mutants. The equiv check fails: it leaves
-`u_aligner.u_ghash.acc[96]` undecided at its fixed limit of 50,000
-conflicts, because the second synthesis mapped the GHASH array anew while the
-ECO keeps the routed one. gatesim, rtl, crossings, drc, lvs, grid, power, ir,
-the ECO's hand-off views and the own checks other than scan shift have not run
-on E8, and no clean-checkout build of release 1.2 has run.
+The whole sign-off run of the ECO's configuration on E8's database (run S4,
+`runs/r16_release_1.2.rst`) passed every check but two. equiv is open on a
+`tool:` row (see Open items), and its stand-in proved the open register. The
+record check failed only because `runs/signoff.csv` had no row for the ECO
+yet, which a run with `--record` writes. Every own check passed on E8's
+database and failed on its case: clock tree (292.1 ps insertion, 55.4 ps skew
+at SS), SLVT share 8.9%, utilization 46.7% at the floorplan, IR map at 1.25
+times peak 1.97% VDD and 2.02% VSS, scan shift through all 16 chains, and the
+four-state reset check on the patched copy.
+
+Release 1.2 is not signed off yet: its clean-checkout `make signoff
+SIGNOFF_ARGS=--record` runs on commit 090d20b, and its figures will come from
+that run. Its configuration ends in SIGNOFF OPEN, not SIGNOFF PASS, while the
+equiv row is open, and `signoff run signoff/markeb_txf_eco1.toml --release`,
+which allows nothing open, will not run until it is closed.
+
+| View | Release 1.1 | Release 1.2 |
+|---|---|---|
+| GDS | build/handoff/markeb_txf.gds | build/eco1/handoff/markeb_txf.gds |
+| LEF abstract | build/handoff/markeb_txf.lef, views/markeb_txf.lef | build/eco1/handoff/markeb_txf.lef, equal to 1.1's byte for byte |
+| Liberty, func at SS, TT, FF | build/handoff/markeb_txf_{SS,TT,FF}.lib, views/ | build/eco1/handoff/markeb_txf_{SS,TT,FF}.lib, views/eco1/ (within 0.054% of 1.1's) |
+| Netlist without fillers and taps | build/handoff/markeb_txf.v | build/eco1/handoff/markeb_txf.v |
+| SPEF for each corner | build/handoff/markeb_txf_{SS,TT,FF}.spef | build/eco1/handoff/markeb_txf_{SS,TT,FF}.spef |
+| SDC for each mode | build/handoff/markeb_txf_{func,shift}.sdc | build/eco1/handoff/markeb_txf_{func,shift}.sdc |
 
 ## Where CI's time goes
 
