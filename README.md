@@ -131,17 +131,28 @@ resets, driver rules, timing models, power and IR share.
 
 ## Sign-off from a clean checkout
 
-Link `build/` to an empty folder with about 20 GB free, then run `make
-signoff`. The flow takes about two and a half hours (F4's fresh-clone build:
-synthesis on 4 threads, every later stage on 8). `make signoff` then builds the
-hand-off views (3 threads a session) beside the own checks, four at a time,
-which takes about 16 minutes, and starts the sign-off command alone with ten
-core slots (`signoff run -j 10`), which takes 54 to 70 minutes. Nothing else of
-the project's runs beside the command, since its rtl check pairs the registers
-that synthesis merged by a search with a fixed 30-minute wall-clock budget,
-and that budget also counts the time its tool runs wait for a slot. In the old
-order, with the own checks beside the command, one clean-checkout run failed
-that check (`runs/r14_repeatable_signoff.rst`).
+Link `build/` to an empty folder with about 30 GB free, then run `make
+signoff`. It builds and signs off release 1.1 and release 1.2 in turn:
+
+1. Release 1.1's flow to GDS (synthesis on 4 threads, every later stage on 8)
+   beside the ECO's synthesis of the patched copy: 3 hours 30 minutes in the
+   release 1.2 build, part of it beside other work.
+2. Release 1.1's hand-off views (3 threads a session) and own checks, three at
+   a time, beside the ECO's stage on release 1.1's final database (4 threads):
+   23 minutes.
+3. The ECO's hand-off views and own checks, side by side.
+4. The sign-off command alone with ten core slots (`signoff run -j 10`), on
+   `signoff/markeb_txf.toml` and then on `signoff/markeb_txf_eco1.toml`.
+5. `make eco-equiv-point`, the stand-in for the ECO's open equiv item.
+
+`make signoff` fails if any step fails. Sub-makes that run side by side take
+the final products of the flow as they are (`make -o`), so that no two of
+them rewrite the same stage stamp. Nothing else of the project's runs beside
+the command, since its rtl check pairs the registers that synthesis merged by
+a search with a fixed 30-minute wall-clock budget, and that budget also counts
+the time its tool runs wait for a slot. In the old order, with the own checks
+beside the command, one clean-checkout run failed that check
+(`runs/r14_repeatable_signoff.rst`).
 
 The sign-off step (`make signoff` on F4's database from the fresh-clone
 build, in a build folder that held nothing else) ran three times. Each run ended
@@ -226,7 +237,10 @@ branch finished within it: bench 10.5 minutes, coverage 11.5 and mutants 24
 (one `signoff` run), then the proofs in under a minute. The base flow scripts
 stay as they are in release 1.1, so placement remains the largest share.
 `.ci/run` also passed on clean clones of commits 4b94e7f and cffa7c0, in 39
-and 40 minutes, pinned to five cores beside other work.
+and 40 minutes, pinned to five cores beside other work, and of commit 576a5d5
+in 38 minutes, pinned to seven cores beside the release 1.2 build. CI runs
+none of the ECO's steps: its synthesis, stage and checks need release 1.1's
+final database, which only the whole flow builds.
 
 ## What you need
 
