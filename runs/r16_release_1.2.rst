@@ -7,7 +7,7 @@ Release 1.2 is release 1.1 with functional ECO 1 (DESC_TIMEOUT resets to
 sign-off run (S4) and the clean-checkout build of release 1.2: ``make signoff
 SIGNOFF_ARGS=--record`` in a fresh clone of commit 090d20b with ``build/``
 linked to an empty folder, which rebuilt release 1.1 (F5), its ECO (E9) and
-ran the sign-off command on both configurations (S5 and S6).
+runs the sign-off command on both configurations (S5 and S6).
 
 S4: the ECO configuration on E8's database
 ==========================================
@@ -115,4 +115,93 @@ and the ECO's configuration holds its built models to them.
 The clean-checkout build
 ========================
 
-RESULTS
+A fresh clone of commit 090d20b, with ``build/`` linked to an empty folder,
+ran ``make signoff SIGNOFF_ARGS=--record`` once. Its steps, as ``make
+signoff`` prints them::
+
+    signoff: release 1.1's flow and the ECO's synthesis started at 08:26:36
+    signoff: hand-off views, own checks and the ECO's stage started at 11:56:05, logs in build/logs
+    signoff: the ECO's views and own checks started at 12:18:39
+    signoff: the sign-off command starts alone on markeb_txf at 12:43:52
+
+F5: release 1.1 rebuilt
+-----------------------
+
+The flow took 3 hours 30 minutes, the first 70 minutes beside run S4 on seven
+cores and the next 38 beside a CI run on seven. Its final netlist
+(``6_final.v``) and DEF came out byte for byte as F4's fresh-clone build
+(record r13). The synthesised netlist, the SPEF and the GDS differ only in
+the source paths that Yosys writes into its attributes and in the dates in
+their headers.
+
+E9: the ECO on F5
+-----------------
+
+The ECO's stage took 22.5 minutes on four threads beside release 1.1's views
+and own checks: 32 s to find the changed cones, 2 minutes to edit and place,
+8 minutes to route the window, 2 minutes to bring the wires back, fill,
+extract and write the GDS, and 10 minutes for the four timing sessions. Its
+final netlist and DEF came out byte for byte as E8's. The stage's own lines::
+
+    eco_cones: 12574 registers compared, 2 with a new next state: u_regs.u_core.desc_timeout[10] u_regs.u_core.desc_timeout[12] (30 s)
+    eco1: start: 99099 cells without fillers, 93199 signal nets
+    eco1: register u_regs.u_core.desc_timeout[10]$_SDFFE_PP1P_: D from _012780_ to eco1_net_0
+    eco1: register u_regs.u_core.desc_timeout[12]$_SDFFE_PP0P_: D from _038696_ to eco1_net_2
+    eco1: removed _101681_ NAND2x1_ASAP7_75t_R at 149.364 158.76 um
+    eco1: removed _101673_ OA211x2_ASAP7_75t_R at 148.986 154.44 um
+    eco1: removed _101680_ AO21x1_ASAP7_75t_R at 149.04 158.76 um
+    eco1: removed _101672_ NAND2x1_ASAP7_75t_R at 148.986 154.71 um
+    eco1: removed _101679_ NOR2x1_ASAP7_75t_R at 148.878 159.03 um
+    eco1: 520 fillers taken out around 5 new cells
+    eco1: added eco1_gate_0 OA211x2_ASAP7_75t_R at 148.77 162.0 um
+    eco1: added eco1_gate_1 NAND2x1_ASAP7_75t_R at 148.284 159.3 um
+    eco1: added eco1_gate_2 NAND2x1_ASAP7_75t_R at 147.636 154.44 um
+    eco1: added eco1_gate_3 AO21x1_ASAP7_75t_R at 145.692 154.17 um
+    eco1: added eco1_gate_4 NOR2x1_ASAP7_75t_R at 145.584 153.9 um
+    eco1: cells added 5, removed 5, resized 0, moved 0
+    eco1: 11 nets to route again, 0 of them clock nets
+    [INFO DRT-0199]   Number of violations = 71.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco_window: 11 nets routed and 0 other nets changed inside the window:
+    eco1: wires of 11 nets brought back
+    eco1: 521 fillers placed
+
+Timing on extracted wires, each mode in its own session with both corners,
+before (F5's database on its own SPEF) and after (E9's), in ps:
+
+=====  ======  ===============  ==============  ==============================  ==============================
+Mode   Corner  Setup WNS        Hold WNS        desc_valid into the queue       scan_in[4] hold
+=====  ======  ===============  ==============  ==============================  ==============================
+func   SS      +7.6 / +7.6      +27.0 / +27.0   +78.7 / +78.7
+func   FF      +159.1 / +159.1  +7.4 / +7.4                                     +20.5 / +20.5
+shift  SS      +713.0 / +713.0  +31.3 / +31.3   +5,624.2 / +5,624.2
+shift  FF      +827.5 / +827.5  +7.1 / +7.1                                     +7.1 / +7.1
+=====  ======  ===============  ==============  ==============================  ==============================
+
+Every TNS is 0. The desc_valid path ends at ``u_sched.desc_q_data[21]``'s load
+enable and the scan_in[4] path at the scan input of
+``u_sched.restart_recseq[108]``. The changed registers went from +194.7 to
++218.2 ps of setup slack at SS and from +43.7 to +43.6 ps of hold slack at
+FF in func.
+
+Own checks
+----------
+
+Every own check passed on F5's and on E9's database and failed on its case,
+as ``make signoff`` printed them: clock tree 292.1 ps insertion and 55.4 ps
+skew at SS in both modes, SLVT share 8.9% of 92,446 cells, utilization 46.7%
+at the floorplan, IR map at 1.25 times peak 12.40 mV (1.97%) on VDD and
+12.70 mV (2.02%) on VSS at 110.96 mW, and scan shift through all 16 chains
+(12,562 flops, 1,758 bits). The four-state reset check passed on the released
+RTL and on the patched copy, the proofs and the bench's integration-rule cases
+passed on release 1.1, the register unit test passed 1,851 checks on the
+patched copy, the ECO's bench case failed on the released RTL as it must, and
+the equiv stand-in failed on its flipped netlist as it must.
+
+S5 and S6: the sign-off runs
+----------------------------
+
+S5, the sign-off command on release 1.1's configuration, started alone at
+12:43:52, and S6 on the ECO's follows it. Their results are not in this
+record yet.
