@@ -34,6 +34,8 @@ D10  r13     detailed route  -87.0   -4,950  -19.2    0         0    12,957    9
 E6   r13     ECO, stopped    +7.5    0       -1.0     0         0    n/a       n/a
 F4   r13     final, ECO E7   +7.6    0       +7.4     0         0    12,981    92,446
 E8   r15     functional ECO  +7.6    0       +7.4     0         0    12,981    92,446
+F5   r16     final, rebuilt  +7.6    0       +7.4     0         0    12,981    92,446
+E9   r16     functional ECO  +7.6    0       +7.4     0         0    12,981    92,446
 ===  ======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 T3 and T4 were built on the R5 placement, whose one failing path (the reset
@@ -74,8 +76,14 @@ Sign-off runs of release 1.1 on F4's database, each in a build folder that
 held only F4's flow results (record r14): S1 with the command on six slots
 after the hand-off views and own checks, S2 and S3 on ten slots as ``make
 signoff`` now runs, and R1, ``signoff run --release`` on S3's build. The
-functional ECO E8 on F4's database is release 1.2's (record r15).
+functional ECO E8 on F4's database is release 1.2's (record r15). Record r16
+holds S4, the first whole sign-off run of the ECO's configuration (on E8), and
+release 1.2's clean-checkout build: F5 rebuilt F4 byte for byte, E9 rebuilt
+E8 byte for byte, and its sign-off runs S5 (release 1.1, SIGNOFF PASS) and S6
+(the ECO, SIGNOFF OPEN with equiv on its tool row) ran alone in turn.
 
-``runs/signoff.csv`` holds the main figures of the latest whole sign-off run.
-``make signoff SIGNOFF_ARGS=--record`` wrote it in run F4, which ended in
-SIGNOFF PASS, and later whole runs compare their figures with it.
+``runs/signoff.csv`` holds the main figures of the latest whole sign-off run
+of each configuration. ``make signoff SIGNOFF_ARGS=--record`` wrote release
+1.1's rows in run F4, which ended in SIGNOFF PASS, and again in S5 with the
+same values, and the ECO's rows in S6; later whole runs compare their figures
+with them.

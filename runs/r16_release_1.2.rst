@@ -202,6 +202,51 @@ the equiv stand-in failed on its flipped netlist as it must.
 S5 and S6: the sign-off runs
 ----------------------------
 
-S5, the sign-off command on release 1.1's configuration, started alone at
-12:43:52, and S6 on the ECO's follows it. Their results are not in this
-record yet.
+The sign-off command then ran alone with ten slots, first on release 1.1's
+configuration (S5, 46 minutes), then on the ECO's (S6, 50 minutes), and
+``make eco-equiv-point`` followed::
+
+    SIGNOFF PASS markeb_txf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    signoff: the sign-off command starts alone on markeb_txf_eco1 at 13:29:57
+    OPEN  equiv        5 of 6 items passed, 385 s
+            error registers: 1 of 12574 registers' next states are undecided: u_aligner.u_ghash.acc[96] [open: tool: ...]
+    SIGNOFF OPEN markeb_txf_eco1 (not signed off): 29 passed; open: equiv; not applicable: antenna, levels, faults, record
+    equiv_point: u_aligner.u_ghash.acc[96]: 525 nets in files.synth and 462 in the final netlist, 137 inputs (20 s)
+    equiv_point: PASS u_aligner.u_ghash.acc[96]: next state proved equal (ABC cec, 10000000 conflicts a node) (23 s)
+    equiv_point: PASS 1 of 1 registers proved (23 s)
+
+``make signoff`` ended with status 0 at 14:22, 5 hours 56 minutes after it
+started. Both runs compared the lock (S4's checkout had none beside it), and
+both wrote their figures to ``runs/signoff.csv``. S5's 15 rows equal F4's
+byte for byte, so release 1.1 rebuilt unchanged. S6's differ from them only
+in ``synth_cells`` (84,985, the resynthesised netlist) and
+``wire_length_um`` (698,177 against 698,169).
+
+=========================  ===================  ===================
+Figure                     S5 (release 1.1)     S6 (release 1.2)
+=========================  ===================  ===================
+setup slack at SS          +8.0 ps              +8.0 ps
+hold slack, worst mode     +2.2 ps              +2.2 ps
+cells added, removed       n/a                  5, 5
+cells resized, moved       n/a                  0, 0
+nets rerouted              n/a                  16
+bench, AES-256 workload    4.668 cycles/block   4.668 cycles/block
+coverage, lines/branches   99.2% / 98.4%        99.2% / 98.4%
+mutants, all/control       30/30, 19/20         30/30, 19/20
+gatesim                    24 of 24             24 of 24
+rtl random points          129 of 39,270        130 of 39,270
+workload power             86.56 mW             86.56 mW
+IR drop, VDD / VSS         1.24% / 1.31%        1.24% / 1.31%
+routing                    0 violations         0 violations
+rebuilt                    views/ equal         LEF equals views/, models equal views/eco1/
+=========================  ===================  ===================
+
+Not run
+=======
+
+- ``signoff run signoff/markeb_txf_eco1.toml --release``: it allows nothing
+  open, and equiv is open on its tool row.
+- ``make eco-guards-fails`` (commit 71e3867) is later than the build's commit
+  and ran on E8's build only, whose window and reports are byte for byte E9's
+  inputs: the splice failed on the shrunk window and the timing comparison on
+  the worse report, as they must.

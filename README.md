@@ -9,24 +9,31 @@ ring, a 32-bit digit-serial GHASH multiplier and a power grid fed from bumps.
 
 ![Routed layout of run F4](runs/layout.png)
 
-**Status: release 1.1, signed off.** Release 1.1 is run F4 of the frozen RTL
-(commit dc14f89) with the flow of commit e62c851. It was built in a fresh
-clone with `build/` linked to an empty folder, and `make signoff
-SIGNOFF_ARGS=--record` ran on commit 962bad6, which holds its views
-(`runs/r13_port_skew_and_slew.rst`). The whole `signoff` run in both modes at
-SS, TT and FF ended in SIGNOFF PASS, and every own check passed and failed on
-its case. `signoff/pending` has no rows. The sign-off step of `make signoff`
-ran again three times on F4's database from the fresh-clone build, and each run
-reproduced every figure below and ended in SIGNOFF PASS (runs S1 to S3), and
-`signoff run --release` passed on the same build (run R1, see Sign-off from a
-clean checkout). Release 1.2, a functional ECO of 1.1, is
-built but not signed off (see Release 1.2, in progress). The picture shows F4
+**Status: release 1.1 signed off; release 1.2 built, with one item open on
+a tool row.** Release 1.1 is run F4 of the frozen RTL (commit dc14f89) with the
+flow of commit e62c851. It was built in a fresh clone with `build/` linked to
+an empty folder, and `make signoff SIGNOFF_ARGS=--record` ran on commit
+962bad6, which holds its views (`runs/r13_port_skew_and_slew.rst`). The whole
+`signoff` run in both modes at SS, TT and FF ended in SIGNOFF PASS, every own
+check passed and failed on its case, and `signoff run --release` passed (run
+R1). Release 1.2 is release 1.1 with functional ECO 1 (DESC_TIMEOUT resets to
+4,096). A fresh clone of commit 090d20b with `build/` linked to an empty
+folder ran `make signoff SIGNOFF_ARGS=--record` once
+(`runs/r16_release_1.2.rst`): it rebuilt release 1.1 byte for byte as F4 (run
+F5), whose sign-off run S5 ended in SIGNOFF PASS with every F4 figure, and it
+built the ECO byte for byte as run E8 (run E9), whose sign-off run S6 ended in
+SIGNOFF OPEN. Every check of S6 passed but equiv, which is open on a `tool:`
+row of `tb/pending` (see Open items); its own stand-in proved the open
+register. Every own check passed on both databases and failed on its case.
+`signoff run signoff/markeb_txf_eco1.toml --release` has not run, since it
+allows nothing open. The picture shows F4
 with its SRAMs, cells, bump pads and pins; the power straps are left out of it.
 
 ## Targets and results
 
 Figures come from run F4 unless another run is named; `runs/` has each run's
-record. F4 is judged by the whole sign-off run and by the project's own checks
+record. Run F5 of release 1.2's clean-checkout build gave every figure of
+this table again (S5 wrote the same `runs/signoff.csv` rows). F4 is judged by the whole sign-off run and by the project's own checks
 on its final database and SPEF. The IR map at 1.25 times peak rests on
 estimated activity and on the plan's SRAM powers.
 
@@ -140,10 +147,15 @@ signoff`. It builds and signs off release 1.1 and release 1.2 in turn:
 2. Release 1.1's hand-off views (3 threads a session) and own checks, three at
    a time, beside the ECO's stage on release 1.1's final database (4 threads):
    23 minutes.
-3. The ECO's hand-off views and own checks, side by side.
+3. The ECO's hand-off views and own checks, side by side: 25 minutes.
 4. The sign-off command alone with ten core slots (`signoff run -j 10`), on
-   `signoff/markeb_txf.toml` and then on `signoff/markeb_txf_eco1.toml`.
-5. `make eco-equiv-point`, the stand-in for the ECO's open equiv item.
+   `signoff/markeb_txf.toml` and then on `signoff/markeb_txf_eco1.toml`: 46
+   and 50 minutes.
+5. `make eco-equiv-point`, the stand-in for the ECO's open equiv item: under
+   a minute.
+
+In all, 5 hours 56 minutes from an empty `build/` (run S5 and S6's build,
+08:26:36 to 14:22).
 
 `make signoff` fails if any step fails. Sub-makes that run side by side take
 the final products of the flow as they are (`make -o`), so that no two of
@@ -154,8 +166,10 @@ the time its tool runs wait for a slot. In the old order, with the own checks
 beside the command, one clean-checkout run failed that check
 (`runs/r14_repeatable_signoff.rst`).
 
-The sign-off step (`make signoff` on F4's database from the fresh-clone
-build, in a build folder that held nothing else) ran three times. Each run ended
+S5 and S6 are the sign-off runs of release 1.2's clean-checkout build, which
+rebuilt F4 first (`runs/r16_release_1.2.rst`). Before them, the sign-off step
+(`make signoff` on F4's database from the fresh-clone build, in a build folder
+that held nothing else) ran three times. Each run ended
 in SIGNOFF PASS with every F4 figure in the table above, and every own check
 passed and failed on its case.
 
@@ -164,6 +178,8 @@ passed and failed on its case.
 | S1 | f5c5a65 | 6 | 15 min | 70 min | 13, then 11 | SIGNOFF PASS |
 | S2 | 6d92f92 | 10 | 16 min | 54 min | 10, then 12 | SIGNOFF PASS |
 | S3 | a13c71b | 10 | 16 min | 52 min | 12, then 12 | SIGNOFF PASS |
+| S5 | 090d20b | 10 | 23 min, beside the ECO's stage | 46 min | 13, then 13 | SIGNOFF PASS |
+| S6 | 090d20b | 10 | 25 min, the ECO's | 50 min | 12, then 11 | SIGNOFF OPEN: equiv on its tool row |
 
 S2 and S3 ran `make signoff` as committed (S3's commit changes only ECO
 files), each pinned to ten of the fifteen cores while other work used the rest.
@@ -171,7 +187,7 @@ files), each pinned to ten of the fifteen cores while other work used the rest.
 run of this block, then ran once on S3's build, alone and pinned the same way.
 It took 59 minutes and ended in SIGNOFF PASS with the same figures (run R1).
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 is release 1.1 with one functional ECO: DESC_TIMEOUT resets to
 4,096 core cycles instead of 1,024 (`doc/interface.rst`, Register map). The
@@ -189,7 +205,7 @@ the resynthesised netlist as `files.synth`, holds the ECO to F4's database in
 a `[frozen]` table and sets the ECO's targets as goals. `make signoff` builds
 and signs off both releases (see Sign-off from a clean checkout).
 
-| ECO target | Bound | Run E8 | Source |
+| ECO target | Bound | Runs E8 and E9 | Source |
 |---|---|---|---|
 | cells_moved | at most 0 | 0 | `signoff` frozen |
 | cells_added | at most 20 | 5 | `signoff` frozen |
@@ -201,21 +217,20 @@ and signs off both releases (see Sign-off from a clean checkout).
 | scan_in[4] hold at FF | no less than before | +20.5 ps func, +7.1 ps shift, before and after | `make eco-final` timing |
 | Scan shift | every chain flushes | 16 chains, 12,562 flops | own scan shift check |
 
-The whole sign-off run of the ECO's configuration on E8's database (run S4,
-`runs/r16_release_1.2.rst`) passed every check but two. equiv is open on a
-`tool:` row (see Open items), and its stand-in proved the open register. The
-record check failed only because `runs/signoff.csv` had no row for the ECO
-yet, which a run with `--record` writes. Every own check passed on E8's
-database and failed on its case: clock tree (292.1 ps insertion, 55.4 ps skew
-at SS), SLVT share 8.9%, utilization 46.7% at the floorplan, IR map at 1.25
-times peak 1.97% VDD and 2.02% VSS, scan shift through all 16 chains, and the
-four-state reset check on the patched copy.
+E9, the ECO in release 1.2's clean-checkout build, came out byte for byte as
+E8. Its sign-off run S6 (`signoff run signoff/markeb_txf_eco1.toml -j 10`
+alone, 50 minutes) ended in SIGNOFF OPEN: every check passed but equiv,
+which is open on a `tool:` row (see Open items), and `make eco-equiv-point`
+then proved the open register. S6 wrote the ECO's row of `runs/signoff.csv`.
+Every own check passed on E9's database and failed on its case: clock tree
+(292.1 ps insertion, 55.4 ps skew at SS), SLVT share 8.9%, utilization 46.7%
+at the floorplan, IR map at 1.25 times peak 1.97% VDD and 2.02% VSS, scan
+shift through all 16 chains, and the four-state reset check on the patched
+copy. The first whole run of the ECO's configuration, S4 on E8's database,
+had the same results (`runs/r16_release_1.2.rst`).
 
-Release 1.2 is not signed off yet: its clean-checkout `make signoff
-SIGNOFF_ARGS=--record` runs on commit 090d20b, and its figures will come from
-that run. Its configuration ends in SIGNOFF OPEN, not SIGNOFF PASS, while the
-equiv row is open, and `signoff run signoff/markeb_txf_eco1.toml --release`,
-which allows nothing open, will not run until it is closed.
+Release 1.2's figures come from commit 090d20b. Its `--release` run, which
+allows nothing open, has not run while the equiv row is open.
 
 | View | Release 1.1 | Release 1.2 |
 |---|---|---|
