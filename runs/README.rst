@@ -80,7 +80,10 @@ functional ECO E8 on F4's database is release 1.2's (record r15). Record r16
 holds S4, the first whole sign-off run of the ECO's configuration (on E8), and
 release 1.2's clean-checkout build: F5 rebuilt F4 byte for byte, E9 rebuilt
 E8 byte for byte, and its sign-off runs S5 (release 1.1, SIGNOFF PASS) and S6
-(the ECO, SIGNOFF OPEN with equiv on its tool row) ran alone in turn.
+(the ECO, SIGNOFF OPEN with equiv on its tool row) ran alone in turn. Record
+r17 holds S7, the equiv check alone on the same build with the same command
+version (the same point undecided), and N1, the ECO's synthesis rule on the
+unpatched RTL, which repeated F5's synthesis line for line.
 
 ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run
 of each configuration. ``make signoff SIGNOFF_ARGS=--record`` wrote release

@@ -24,7 +24,9 @@ F5), whose sign-off run S5 ended in SIGNOFF PASS with every F4 figure, and it
 built the ECO byte for byte as run E8 (run E9), whose sign-off run S6 ended in
 SIGNOFF OPEN. Every check of S6 passed but equiv, which is open on a `tool:`
 row of `tb/pending` (see Open items); its own stand-in proved the open
-register. Every own check passed on both databases and failed on its case.
+register. The equiv check alone, run again with the same command version on
+the same build (run S7, `runs/r17_equiv_tool_row.rst`), left the same point
+undecided. Every own check passed on both databases and failed on its case.
 `signoff run signoff/markeb_txf_eco1.toml --release` has not run, since it
 allows nothing open. The picture shows F4
 with its SRAMs, cells, bump pads and pins; the power straps are left out of it.
@@ -112,7 +114,13 @@ allows at 1.0625 GHz, and three give 4.67.
   left undecided, and it fails on a netlist with one XOR of the cone made an
   XNOR (`make eco-equiv-point-fails`). Because of the open row the ECO's
   configuration ends in SIGNOFF OPEN, not SIGNOFF PASS, and its `--release`
-  run, which allows nothing open, has not run.
+  run, which allows nothing open, has not run. Run N1 of
+  `runs/r17_equiv_tool_row.rst` showed that synthesis repeats line for line
+  through the ECO's rule on the unpatched RTL, so that the second structure
+  comes from the patch's two reset bits moving ABC's mapping of the flat
+  block; a synthesis of the patched RTL with the release's settings cannot
+  give the routed cone back. Run S7 tried the row again on command version
+  1.6d, with the same result.
 
 ## Release 1.1
 
