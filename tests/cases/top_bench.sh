@@ -5,13 +5,7 @@
 build_top_bench() {
   tb=$1
   fakeram=${FAKERAM:-/opt/orfs/flow/platforms/asap7/verilog}
-  cat > "$build/icg_cell_model.sv" <<'MODEL'
-module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
-  logic enable_latch;
-  always_latch if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-MODEL
+  cp "$root/tests/cases/icg_cell_model.sv" "$build/icg_cell_model.sv"
   for size in 256x128 256x64; do
     sed 's/(wd_in) | (mem\[addr_in\])/(wd_in)/' "$fakeram/fakeram_$size.v" > "$build/fakeram_$size.v"
   done

@@ -21,13 +21,7 @@ echo "read rule in the copy:"
 grep -n "assign read_allowed" "$build/rtl_no_wait/txf_aligner.sv"
 
 # Stand in for the kit clock gate cell
-cat > "$build/icg_cell_model.sv" <<'MODEL'
-module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
-  logic enable_latch;
-  always_latch if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-MODEL
+cp "$root/tests/cases/icg_cell_model.sv" "$build/icg_cell_model.sv"
 
 # Copy the kit's SRAM models with the OR of old and new data on a write removed
 for size in 256x128 256x64; do

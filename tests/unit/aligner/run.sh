@@ -7,13 +7,7 @@ mkdir -p "$build"
 echo "generating cases in $build"
 python3 "$root/tests/unit/aligner/aligner_cases.py" "$build" "$@"
 # Stand in for the kit clock gate cell, which has no simulation model in the kit
-cat > "$build/icg_cell_model.sv" <<'MODEL'
-module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
-  logic enable_latch;
-  always_latch if (!CLK) enable_latch = ENA | SE;
-  assign GCLK = CLK & enable_latch;
-endmodule
-MODEL
+cp "$root/tests/cases/icg_cell_model.sv" "$build/icg_cell_model.sv"
 
 if [ "${SIM:-verilator}" = icarus ]; then
   echo "compiling with Icarus"
