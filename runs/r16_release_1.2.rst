@@ -249,4 +249,5 @@ Not run
 - ``make eco-guards-fails`` (commit 71e3867) is later than the build's commit
   and ran on E8's build only, whose window and reports are byte for byte E9's
   inputs: the splice failed on the shrunk window and the timing comparison on
-  the worse report, as they must.
+  the worse report, as they must. It later ran on this build's E9 with the
+  same result (record r17).

@@ -55,6 +55,18 @@ settings, which the ECO's configuration must take as ``files.synth``,
 therefore cannot give the routed cone back, and the ECO cannot take the new
 cone (462 routed nets) within its targets of 20 cells added and 20 removed.
 
+The ECO stage's guards on E9's build
+=====================================
+
+``make eco-guards-fails``, which came after the clean-checkout build's commit
+and had run on E8's build only (record r16), ran on the same build folder
+as S7 and failed on both bad inputs, as it must::
+
+    eco_window: FAIL _008727_ has changed wires at (148437, 159075), outside the window less its guard
+    eco_window: failed on the shrunk window, as it must
+    eco: FAIL scan_in[4] hold slack 19.0 ps against 20.5 in func
+    eco_timing: failed on the worse report, as it must
+
 What was not run
 ================
 
