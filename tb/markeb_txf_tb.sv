@@ -740,8 +740,8 @@ module markeb_txf_tb;
 
   // Traffic generation
 
-  // Queue a normal descriptor, return its index
-  function automatic int push_normal(int conn, int length, bit forced = 0);
+  // Queue a normal descriptor for the port alone, return its index
+  function automatic int queue_normal(int conn, int length, bit forced);
     desc_item_t item;
     logic [127:0] data = {$urandom, $urandom, $urandom, $urandom};
     data[7:0] = 8'(conn);
@@ -751,9 +751,14 @@ module markeb_txf_tb;
     item.normal = 1;
     item.forced = forced;
     item.index = desc_pushed++;
-    void'(model.post_normal(conn, length, forced));
     desc_queue.push_back(item);
     return item.index;
+  endfunction
+
+  // Queue a normal descriptor, return its index
+  function automatic int push_normal(int conn, int length, bit forced = 0);
+    void'(model.post_normal(conn, length, forced));
+    return queue_normal(conn, length, forced);
   endfunction
 
   // Queue a restart descriptor, return its index
@@ -1569,7 +1574,7 @@ module markeb_txf_tb;
       expect_outcome(send_segment(t, int'(boundary - missed) + 30), SEGMENT_SENT, "after the cut");
       for (int k = 0; k < 3; k++) expect_outcome(send_segment(t, pick_bytes(t, SIZE_MIXED)), SEGMENT_SENT, "after the cut");
       drain(100);
-      set_desc_timeout(1024);
+      set_desc_timeout(DESC_TIMEOUT_RESET);
     end
 
     // Disabled connection and oversize segment
@@ -1634,6 +1639,92 @@ module markeb_txf_tb;
     endcase
   endtask
 
+  // Descriptor wait at the reset value
+
+  longint wait_cycle = 0;
+  longint wait_last_beat = -1;
+  longint wait_descriptor = -1;
+  longint wait_resync = -1;
+
+  // Time the last input beat, the descriptor and the resync on one edge count
+  always @(posedge clk_core) begin
+    wait_cycle++;
+    if (s_axis_tvalid && s_axis_tready && s_axis_tlast) wait_last_beat = wait_cycle;
+    if (desc_valid && desc_ready) wait_descriptor = wait_cycle;
+    if (resync_valid && rst_core_n && wait_resync < 0) wait_resync = wait_cycle;
+  end
+
+  // Wait for the last beat of the segment queued last
+  task automatic wait_last_input_beat();
+    while (segment_queue.size() > 0 || s_busy || wait_last_beat < 0) @(posedge clk_core);
+  endtask
+
+  // Two segments wait at a record start with DESC_TIMEOUT never written since the core reset
+  task automatic test_reset_wait();
+    connection_stream st;
+    stream_record r;
+    longint missed;
+    longint delay;
+    longint first_cycle = wait_cycle;
+    int index;
+    make_stream(50, 1, st, 100, 1500);
+    approach_record_end(st);
+    drain(50);
+
+    // Let the model take the descriptor now and the port 4,000 cycles after the segment's last beat
+    index = st.record_at(st.send_offset);
+    r = st.records[index];
+    $display("registers: descriptor 4,000 cycles late for a record of L = %0d, DESC_TIMEOUT at reset", r.length);
+    void'(model.post_normal(st.conn, r.length, 0));
+    st.posted = index + 1;
+    wait_last_beat = -1;
+    wait_resync = -1;
+    expect_outcome(send_segment(st, 5 + r.length, 0, 1), SEGMENT_SENT, "segment whose descriptor comes late");
+    wait_last_input_beat();
+    while (wait_cycle < wait_last_beat + 3999) @(posedge clk_core);
+    void'(queue_normal(st.conn, r.length, 0));
+    while (desc_queue.size() > 0 || desc_busy) @(posedge clk_core);
+
+    // Check the descriptor's delay from the last beat. The wait starts only after that beat is stored, so it is
+    // a few cycles shorter than the delay and ends about 96 cycles before the reset value runs out.
+    delay = wait_descriptor - wait_last_beat;
+    if (delay < 4000 || delay > 4003) begin
+      fail($sformatf("bench scenario: descriptor came %0d cycles after the last beat, meant 4,000", delay));
+    end
+    if (wait_resync >= 0) begin
+      fail($sformatf("segment timed out %0d cycles after its last beat with DESC_TIMEOUT at its reset value, before its descriptor came at %0d",
+                     wait_resync - wait_last_beat, delay));
+    end
+    drain(50);
+    $display("registers: descriptor taken %0d cycles after the last beat, the record left whole", delay);
+
+    // Send the next record's first segment with no descriptor at all
+    $display("registers: no descriptor, DESC_TIMEOUT at reset");
+    missed = st.send_offset;
+    wait_last_beat = -1;
+    wait_resync = -1;
+    expect_outcome(send_segment(st, 200, 0, 1), SEGMENT_TIMED_OUT, "segment whose descriptor never comes");
+    wait_last_input_beat();
+    wait_resyncs();
+
+    // Check the resync's cycle. The interface specification (Register map) gives it for a segment that begins at a
+    // record start and finds the block idle: resync_valid rises DESC_TIMEOUT + 9 core cycles after the edge that
+    // takes the segment's last beat.
+    delay = wait_resync - wait_last_beat;
+    $display("registers: time-out resync %0d cycles after the segment's last beat", delay);
+    if (delay != DESC_TIMEOUT_RESET + TIMEOUT_TO_RESYNC) begin
+      fail($sformatf("segment timed out %0d cycles after its last beat with DESC_TIMEOUT at its reset value, not %0d",
+                     delay, DESC_TIMEOUT_RESET + TIMEOUT_TO_RESYNC));
+    end
+
+    // Restart at the record and go on
+    recover(st, missed);
+    for (int n = 0; n < 3; n++) expect_outcome(send_segment(st, pick_bytes(st, SIZE_MIXED)), SEGMENT_SENT, "after the time-out");
+    check_all();
+    streams.delete();
+    $display("registers: descriptor waits took %0d core cycles", wait_cycle - first_cycle);
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] data [4];
@@ -1648,11 +1739,12 @@ module markeb_txf_tb;
     $display("registers: reset values");
     expect_reg(ADDR_ID, ID_VALUE, "ID");
     expect_reg(ADDR_STATUS, 32'h1, "STATUS");
-    expect_reg(ADDR_DESC_TIMEOUT, 32'd1024, "DESC_TIMEOUT");
+    expect_reg(ADDR_DESC_TIMEOUT, 32'(DESC_TIMEOUT_RESET), "DESC_TIMEOUT");
     for (int a = 3; a <= 6; a++) expect_reg(12'(a), 0, "counter");
     expect_reg(ADDR_CTX_BUSY, 0, "CTX_BUSY");
     expect_reg(ADDR_CTX_CMD, 0, "CTX_CMD");
     for (int a = 0; a < 6; a++) expect_reg(ADDR_LIVE_RECORD + 12'(a), 0, "LIVE word");
+    test_reset_wait();
 
     // DESC_TIMEOUT keeps 16 bits
     $display("registers: DESC_TIMEOUT");
@@ -1660,7 +1752,7 @@ module markeb_txf_tb;
     expect_reg(ADDR_DESC_TIMEOUT, 32'h0000_ffff, "DESC_TIMEOUT");
     reg_write(ADDR_DESC_TIMEOUT, 32'ha5a5_1234);
     expect_reg(ADDR_DESC_TIMEOUT, 32'h0000_1234, "DESC_TIMEOUT");
-    set_desc_timeout(1024);
+    set_desc_timeout(DESC_TIMEOUT_RESET);
 
     // Window registers
     $display("registers: context window");
@@ -1698,7 +1790,7 @@ module markeb_txf_tb;
       reg_write(unused[i], $urandom);
       expect_reg(unused[i], 0, $sformatf("unused address %h", unused[i]));
     end
-    expect_reg(ADDR_DESC_TIMEOUT, 32'd1024, "DESC_TIMEOUT after writes to unused addresses");
+    expect_reg(ADDR_DESC_TIMEOUT, 32'(DESC_TIMEOUT_RESET), "DESC_TIMEOUT after writes to unused addresses");
     expect_reg(ADDR_CTX_CONN, 32'h5a, "CTX_CONN after writes to unused addresses");
     for (int i = 0; i < 4; i++) expect_reg(ADDR_CTX_DATA0 + 12'(i), data[i], "CTX_DATA after writes to unused addresses");
     expect_reg(ADDR_STATUS, 32'h1, "STATUS");
@@ -2090,7 +2182,7 @@ module markeb_txf_tb;
     missed = t.send_offset;
     expect_outcome(send_segment(t, 500, 0, 1), SEGMENT_TIMED_OUT, "segment with DESC_TIMEOUT 0");
     wait_resyncs();
-    set_desc_timeout(1024);
+    set_desc_timeout(DESC_TIMEOUT_RESET);
     recover(t, missed);
     run_traffic(20, SIZE_MIXED, 4);
     check_all();
@@ -2164,7 +2256,7 @@ module markeb_txf_tb;
         end
       join
       wait_core_ready();
-      expect_reg(ADDR_DESC_TIMEOUT, 32'd1024, "DESC_TIMEOUT after the core reset");
+      expect_reg(ADDR_DESC_TIMEOUT, 32'(DESC_TIMEOUT_RESET), "DESC_TIMEOUT after the core reset");
       for (int i = 0; i < 4; i++) expect_reg(ADDR_CTX_DATA0 + 12'(i), data[i], "CTX_DATA kept through the core reset");
       run_traffic(30, SIZE_MIXED, 4);
       check_all();

@@ -14,6 +14,9 @@ package txf_tb_model_pkg;
 
   localparam int POOL_ENTRIES = 32;
   localparam int MAX_SEGMENT = 2048;
+  localparam int DESC_TIMEOUT_RESET = 4096;
+  // Cycles from a segment's last beat to its time-out resync beyond DESC_TIMEOUT (interface specification)
+  localparam int TIMEOUT_TO_RESYNC = 9;
 
   // Salt of the input bytes, set once a run
   logic [31:0] byte_salt = 32'h5a17_c3e1;
@@ -201,7 +204,7 @@ package txf_tb_model_pkg;
       desc_dropped = '0;
       seg_dropped = '0;
       resync_count = '0;
-      desc_timeout = 16'd1024;
+      desc_timeout = 16'(DESC_TIMEOUT_RESET);
       expected_out.delete();
       expected_resync.delete();
     endfunction
