@@ -55,6 +55,8 @@ module markeb_txf (
   logic         rst;
   logic         reg_port_reset;
   logic         reg_rst;
+  logic         reg_core_reset;
+  logic         reg_core_rst;
 
   // Live clear
   logic         clear_done;
@@ -226,6 +228,15 @@ module markeb_txf (
     .rst        (rst)
   );
 
+  // The register side sees the core reset at once, to hold off an acknowledge that the reset may have undone
+  txf_reset_sync u_core_reset_reg (
+    .clk        (clk_reg),
+    .rst_n_in   (rst_core_n),
+    .scan_mode  (scan_mode),
+    .port_reset (reg_core_reset),
+    .rst        (reg_core_rst)
+  );
+
   txf_reset_sync u_reg_reset (
     .clk        (clk_reg),
     .rst_n_in   (rst_reg_n),
@@ -239,6 +250,8 @@ module markeb_txf (
     .clk_reg        (clk_reg),
     .reg_rst        (reg_rst),
     .reg_port_reset (reg_port_reset),
+    .reg_core_reset (reg_core_reset),
+    .reg_core_rst   (reg_core_rst),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),

@@ -5,6 +5,8 @@ module txf_regs (
   input  logic         clk_reg,
   input  logic         reg_rst,
   input  logic         reg_port_reset,
+  input  logic         reg_core_reset,
+  input  logic         reg_core_rst,
   input  logic         reg_req,
   input  logic         reg_we,
   input  logic [11:0]  reg_addr,
@@ -46,12 +48,18 @@ module txf_regs (
   logic [31:0] cross_rdata;
   logic        request_seen;
   logic        ack_seen;
+  logic        ack_clear;
+
+  // Clear the acknowledge synchronizer while either domain is in reset
+  assign ack_clear = reg_rst | reg_core_rst;
 
   // Register side
   txf_regs_port u_port (
     .clk         (clk_reg),
     .rst         (reg_rst),
     .port_reset  (reg_port_reset),
+    .core_reset  (reg_core_reset),
+    .ack_clear   (ack_clear),
     .reg_req     (reg_req),
     .reg_we      (reg_we),
     .reg_addr    (reg_addr),
@@ -77,7 +85,7 @@ module txf_regs (
   // Acknowledge back to the register side
   txf_sync u_ack_sync (
     .clk (clk_reg),
-    .rst (reg_rst),
+    .rst (ack_clear),
     .d   (cross_ack),
     .q   (ack_seen)
   );

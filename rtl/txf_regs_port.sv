@@ -4,6 +4,8 @@ module txf_regs_port (
   input  logic        clk,
   input  logic        rst,
   input  logic        port_reset,
+  input  logic        core_reset,
+  input  logic        ack_clear,
 
   // Host port
   input  logic        reg_req,
@@ -28,6 +30,9 @@ module txf_regs_port (
   logic [11:0] addr_port;
   logic [31:0] wdata_port;
   logic        ack_level;
+  logic [1:0]  refill;
+  logic        launch;
+  logic        complete;
 
   // Register the host inputs
   always_ff @(posedge clk) begin
@@ -44,10 +49,28 @@ module txf_regs_port (
     wdata_port <= reg_wdata;
   end
 
-  // Launch a request once the core acknowledge is seen low
-  // The held address and data have no reset, so a reset of this domain never changes them under a core capture.
+  // Count two edges after the acknowledge synchronizer is cleared
+  // It reads 0 during either reset, so only then does it show the core's level.
   always_ff @(posedge clk) begin
-    if (!cross_req && !ack_level && req_port && !ack_seen) begin
+    if (ack_clear) begin
+      refill <= 2'd0;
+    end else if (!refill[1]) begin
+      refill <= refill + 2'd1;
+    end
+  end
+
+  // Launch a request once the core acknowledge is seen low
+  assign launch = !cross_req && !ack_level && req_port && !ack_seen && refill[1];
+
+  // Complete only while the core is out of reset
+  // An acknowledge still in the synchronizer when rst_core_n falls may belong to an access that the reset
+  // undid, so the request stays up and the core carries it out again after the live clear.
+  assign complete = cross_req && !ack_level && ack_seen && !core_reset;
+
+  // Hold address and data for the core
+  // They have no reset, so a reset of this domain never changes them under a core capture.
+  always_ff @(posedge clk) begin
+    if (launch) begin
       cross_we    <= we_port;
       cross_addr  <= addr_port;
       cross_wdata <= wdata_port;
@@ -55,23 +78,31 @@ module txf_regs_port (
   end
 
   // Step the four-phase handshake
+  // The request falls on the edge after completion, so that one flop alone decides whether the access is done.
   always_ff @(posedge clk) begin
     if (rst) begin
       cross_req <= 1'b0;
       ack_level <= 1'b0;
-      reg_rdata <= 32'd0;
-    end else if (cross_req) begin
-      if (ack_seen) begin
+    end else begin
+      if (launch) begin
+        cross_req <= 1'b1;
+      end else if (ack_level) begin
         cross_req <= 1'b0;
-        ack_level <= 1'b1;
-        reg_rdata <= cross_rdata;
       end
-    end else if (ack_level) begin
-      if (!req_port) begin
+      if (complete) begin
+        ack_level <= 1'b1;
+      end else if (ack_level && !cross_req && !req_port) begin
         ack_level <= 1'b0;
       end
-    end else if (req_port && !ack_seen) begin
-      cross_req <= 1'b1;
+    end
+  end
+
+  // Capture the read word on the synchronized acknowledge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_rdata <= 32'd0;
+    end else if (cross_req && !ack_level && ack_seen) begin
+      reg_rdata <= cross_rdata;
     end
   end
 

@@ -38,6 +38,8 @@ module txf_regs_tb;
   logic         core_rst;
   logic         reg_port_reset;
   logic         reg_rst;
+  logic         reg_core_reset;
+  logic         reg_core_rst;
   logic         reg_req = 1'b0;
   logic         reg_we = 1'b0;
   logic [11:0]  reg_addr = 12'd0;
@@ -64,9 +66,11 @@ module txf_regs_tb;
   int failed = 0;
 
   // Clocks at unrelated periods
+  logic core_clock_on = 1'b1;
+
   always begin
-    #0.470 clk_core = ~clk_core;
-    #0.471 clk_core = ~clk_core;
+    #0.470 clk_core = ~clk_core & core_clock_on;
+    #0.471 clk_core = ~clk_core & core_clock_on;
   end
 
   initial begin
@@ -83,6 +87,14 @@ module txf_regs_tb;
     .rst        (core_rst)
   );
 
+  txf_reset_sync u_core_reset_reg (
+    .clk        (clk_reg),
+    .rst_n_in   (rst_core_n),
+    .scan_mode  (1'b0),
+    .port_reset (reg_core_reset),
+    .rst        (reg_core_rst)
+  );
+
   txf_reset_sync u_reg_reset (
     .clk        (clk_reg),
     .rst_n_in   (rst_reg_n),
@@ -96,6 +108,8 @@ module txf_regs_tb;
     .clk_reg        (clk_reg),
     .reg_rst        (reg_rst),
     .reg_port_reset (reg_port_reset),
+    .reg_core_reset (reg_core_reset),
+    .reg_core_rst   (reg_core_rst),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
@@ -470,6 +484,96 @@ module txf_regs_tb;
     check("register reset sweep", failed == start_count);
   endtask
 
+  // Sweep a core reset over the acknowledge of a write
+  // A write acknowledged before rst_core_n falls is undone by the reset. Any other is carried out after the
+  // live clear, and reg_ack stays low until then.
+  task automatic sweep_core_reset_write();
+    logic [31:0] value;
+    int outcome;
+    int start_count;
+    realtime fall_time;
+    realtime ack_time;
+    realtime clear_time;
+    start_count = failed;
+    $display("test: core reset swept over the acknowledge of a DESC_TIMEOUT write");
+    for (int step = 0; step < 96; step++) begin
+      write_reg("DESC_TIMEOUT before the sweep", ADDR_DESC_TIMEOUT, 32'd777);
+      fork
+        access(1'b1, ADDR_DESC_TIMEOUT, 32'd6850, value, outcome);
+        begin
+          wait (reg_req);
+          #(step * 0.25);
+          fall_time = $realtime;
+          rst_core_n = 1'b0;
+          repeat (RESET_CYCLES) @(posedge clk_core);
+          #0.2;
+          rst_core_n = 1'b1;
+        end
+        begin
+          wait (reg_req);
+          wait (reg_ack);
+          ack_time = $realtime;
+        end
+        begin
+          wait (reg_req);
+          #(step * 0.25);
+          wait (core_rst);
+          wait (!core_rst && clear_done);
+          clear_time = $realtime;
+        end
+      join
+      if (ack_time < fall_time) begin
+        read_expect($sformatf("DESC_TIMEOUT after a reset %0.2f ns behind reg_ack", fall_time - ack_time),
+                    ADDR_DESC_TIMEOUT, 32'd4096);
+      end else begin
+        if (ack_time < clear_time) begin
+          failed++;
+          $display("  FAIL: reg_ack rose %0.2f ns after rst_core_n fell, before the live clear ended",
+                   ack_time - fall_time);
+        end
+        read_expect($sformatf("DESC_TIMEOUT after a reset %0.2f ns ahead of reg_ack", ack_time - fall_time),
+                    ADDR_DESC_TIMEOUT, 32'd6850);
+      end
+    end
+    check("core reset sweep over a write", failed == start_count);
+  endtask
+
+  // Hold the core clock through a register reset, with the core's acknowledge of the old access still high
+  task automatic stale_ack_after_reg_reset();
+    logic [31:0] value;
+    int outcome;
+    bit acknowledged;
+    $display("test: register reset while the core clock is stopped");
+    write_reg("DESC_TIMEOUT before the stop", ADDR_DESC_TIMEOUT, 32'd100);
+    fork
+      access(1'b1, ADDR_DESC_TIMEOUT, 32'd150, value, outcome);
+      begin
+        wait (reg_ack);
+        core_clock_on = 1'b0;
+      end
+    join
+    check("write completes before the stop", outcome == DONE);
+    repeat (2) @(posedge clk_reg);
+    rst_reg_n = 1'b0;
+    repeat (10) @(posedge clk_reg);
+    #0.3;
+    rst_reg_n = 1'b1;
+    acknowledged = 1'b0;
+    fork
+      access(1'b1, ADDR_DESC_TIMEOUT, 32'd200, value, outcome);
+      begin
+        repeat (60) begin
+          @(posedge clk_reg);
+          acknowledged |= reg_ack;
+        end
+        core_clock_on = 1'b1;
+      end
+    join
+    check("no acknowledge while the core clock is stopped", !acknowledged);
+    check("second write completes", outcome == DONE);
+    read_expect("DESC_TIMEOUT after the second write", ADDR_DESC_TIMEOUT, 32'd200);
+  endtask
+
   // Drive counter events
   int tally_released;
   int tally_desc;
@@ -597,6 +701,8 @@ module txf_regs_tb;
     sweep_core_reset(1'b1);
     sweep_reg_reset(1'b0);
     sweep_reg_reset(1'b1);
+    sweep_core_reset_write();
+    stale_ack_after_reg_reset();
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
