@@ -208,6 +208,7 @@ module txf_aligner (
   logic [14:0]  piece_record;
   logic [14:0]  rec_length;
   logic [14:0]  payload_length;
+  logic         payload_empty;
   logic         piece_last;
   logic [1:0]   region;
   logic [14:0]  region_left;
@@ -355,7 +356,7 @@ module txf_aligner (
   assign chunk_segment_end  = piece_last && chunk_piece_end;
   assign chunk_beat_end     = (chunk_length == to_beat) || chunk_segment_end;
   assign chunk_region_end   = region_near && (chunk_length == region_left[4:0]);
-  assign chunk_payload_end  = (region == REGION_PAYLOAD) && chunk_region_end;
+  assign chunk_payload_end  = chunk_region_end && ((region == REGION_PAYLOAD) || ((region == REGION_HEADER) && payload_empty));
   assign chunk_block_end    = (region == REGION_PAYLOAD) && ((chunk_length == to_block) || chunk_region_end);
   assign chunk_record_start = (region == REGION_HEADER) && (source_lane == 4'd0);
   assign chunk_pops         = (region == REGION_PAYLOAD) && ((source_lane == 4'd0) || !ks_have);
@@ -600,7 +601,8 @@ module txf_aligner (
       piece_near     <= (hold_length <= 12'd16);
       piece_record   <= hold_rec_offset;
       rec_length     <= hold_rec_length;
-      payload_length <= hold_rec_length - 15'd16;
+      payload_length <= (hold_rec_length <= 15'd16) ? 15'd0 : hold_rec_length - 15'd16;
+      payload_empty  <= (hold_rec_length <= 15'd16);
       piece_last     <= hold_last;
     end else if (fire && (gen_state == GEN_CHUNK)) begin
       piece_offset <= offset_next;
@@ -629,8 +631,8 @@ module txf_aligner (
       end
     end else if (fire && (gen_state == GEN_CHUNK)) begin
       if (chunk_region_end) begin
-        region      <= region + 2'd1;
-        region_left <= (region == REGION_HEADER) ? payload_length : 15'd16;
+        region      <= ((region == REGION_HEADER) && payload_empty) ? REGION_TAG : region + 2'd1;
+        region_left <= ((region == REGION_HEADER) && !payload_empty) ? payload_length : 15'd16;
         region_near <= (region != REGION_HEADER) || (payload_length <= 15'd16);
         source_lane <= 4'd0;
       end else begin

@@ -324,6 +324,13 @@ module txf_sched (
     recseq_plus <= {recseq[63:32] + {31'd0, recseq_low_carry}, recseq_low_plus};
   end
 
+  // Find the record offset at which the tag starts
+  // A record with L below 16 gets an empty payload region, exactly as the data stage cuts it, so that both
+  // count the same keystream blocks for every L.
+  function automatic logic [14:0] tag_start(input logic [14:0] record_length);
+    return (record_length[14:4] == 11'd0) ? 15'd5 : record_length - 15'd11;
+  endfunction
+
   // Walk arithmetic per step
   logic [14:0] remaining_wide;
   logic        offset_in_header;
@@ -515,7 +522,7 @@ module txf_sched (
           end
           mode <= segment_replay ? MODE_REPLAY : MODE_SEND;
           record_end <= length + 15'd5;
-          payload_end <= length - 15'd11;
+          payload_end <= tag_start(length);
           wait_count <= '0;
           step <= DECIDE;
         end
@@ -559,7 +566,7 @@ module txf_sched (
             offset <= '0;
             loaded <= 1'b1;
             step <= PREPARE;
-          end else if (wait_count == timeout) begin
+          end else if (wait_count >= timeout) begin
             step <= TIMEOUT;
           end else begin
             wait_count <= wait_count + 16'd1;
@@ -568,7 +575,7 @@ module txf_sched (
 
         PREPARE: begin
           record_end <= length + 15'd5;
-          payload_end <= length - 15'd11;
+          payload_end <= tag_start(length);
           step <= segment_emitted ? WALK_REMAIN : SEGJOB;
         end
 
@@ -640,7 +647,9 @@ module txf_sched (
             wait_count <= '0;
             // Unload the finished record, so that an idle word reads offset 0 and L 0
             if (ends_record) begin
-              finished <= finished + 16'd1;
+              if (mode == MODE_SEND) begin
+                finished <= finished + 16'd1;
+              end
               recseq <= recseq_plus;
               loaded <= 1'b0;
               offset <= '0;
