@@ -7,12 +7,12 @@ CHECKS_BUILD ?= build/checks
 export FLOW_HOME
 
 # Databases
-# The floorplan for the utilization target, the placed database for the scan netlist, and the
+# The floorplan for the utilization target, the final database for the scan netlist, and the
 # latest stage in flow order, with its parasitics once routed, for the tree, the share and the IR
 # map. The kit has one set of extraction rules, so the slow corner's file serves every corner.
 CHECKS_STAGES ?= 2_floorplan 3_pdn 3_taps 4_scan 5_place 6_cts 7_route 9_eco 6_final
 CHECKS_FLOORPLAN_DB ?= $(FLOW_BUILD)/2_floorplan.odb
-CHECKS_PLACED_DB ?= $(FLOW_BUILD)/5_place.odb
+CHECKS_FINAL_DB ?= $(FLOW_BUILD)/6_final.odb
 CHECKS_DB ?= $(lastword $(foreach stage,$(CHECKS_STAGES),$(wildcard $(FLOW_BUILD)/$(stage).odb)))
 CHECKS_SPEF ?= $(if $(filter %/6_final.odb,$(CHECKS_DB)),$(wildcard $(FLOW_BUILD)/6_final_slow.spef))
 CHECKS_CASES = $(CHECKS_BUILD)/cases
@@ -45,9 +45,9 @@ ir_map:
 	CHECK_DB=$(CHECKS_DB) CHECK_SPEF="$(CHECKS_SPEF)" CHECK_OUT=$(CHECKS_BUILD) \
 	  $(CHECKS_RUN) -threads 4 scripts/ir_map.tcl
 
-# Shift through every scan chain of the placed netlist
+# Shift through every scan chain of the final netlist
 scan_shift:
-	CHECK_DB=$(CHECKS_PLACED_DB) CHECK_OUT=$(CHECKS_BUILD)/scan_shift bash scripts/scan_shift.sh
+	CHECK_DB=$(CHECKS_FINAL_DB) CHECK_OUT=$(CHECKS_BUILD)/scan_shift bash scripts/scan_shift.sh
 
 # Run a check on a bad input and require it to fail with the given words
 # Arguments: check name, log name, command, words in its FAIL line
@@ -89,9 +89,9 @@ ir_map-fails:
 # Fail the scan shift on netlist copies with one flop's scan input moved, or its scan enable tied low
 scan_shift-fails:
 	@mkdir -p $(CHECKS_CASES)
-	printf 'read_db {%s}\nwrite_verilog {%s}\n' $(CHECKS_PLACED_DB) $(CHECKS_CASES)/placed.v > $(CHECKS_CASES)/write_netlist.tcl
+	printf 'read_db {%s}\nwrite_verilog {%s}\n' $(CHECKS_FINAL_DB) $(CHECKS_CASES)/final.v > $(CHECKS_CASES)/write_netlist.tcl
 	$(CHECKS_RUN) $(CHECKS_CASES)/write_netlist.tcl > $(CHECKS_CASES)/write_netlist.log
-	python3 tests/cases/scan_break.py input $(CHECKS_CASES)/placed.v $(CHECKS_CASES)/scan_break_input.v
+	python3 tests/cases/scan_break.py input $(CHECKS_CASES)/final.v $(CHECKS_CASES)/scan_break_input.v
 	$(call expect_failure,scan_shift,scan_break_input,SCAN_NETLIST=$(CHECKS_CASES)/scan_break_input.v CHECK_OUT=$(CHECKS_CASES)/scan_input bash scripts/scan_shift.sh,reaches)
-	python3 tests/cases/scan_break.py enable $(CHECKS_CASES)/placed.v $(CHECKS_CASES)/scan_break_enable.v
+	python3 tests/cases/scan_break.py enable $(CHECKS_CASES)/final.v $(CHECKS_CASES)/scan_break_enable.v
 	$(call expect_failure,scan_shift,scan_break_enable,SCAN_NETLIST=$(CHECKS_CASES)/scan_break_enable.v CHECK_OUT=$(CHECKS_CASES)/scan_enable bash scripts/scan_shift.sh,wrong bits)

@@ -15,7 +15,7 @@ fail() {
 mkdir -p "$output" || fail "cannot make $output"
 output=$(cd "$output" && pwd)
 
-# Write the netlist from the placed database, unless one is given
+# Write the netlist from the database, unless one is given
 if [ -n "${SCAN_NETLIST:-}" ]; then
   netlist=$(realpath "$SCAN_NETLIST") || fail "no netlist at $SCAN_NETLIST"
   echo "scan_shift: using the netlist $netlist"
@@ -23,7 +23,7 @@ else
   [ -n "${CHECK_DB:-}" ] || fail "CHECK_DB names no database"
   [ -r "$CHECK_DB" ] || fail "cannot read $CHECK_DB"
   database=$(realpath "$CHECK_DB")
-  netlist=$output/placed.v
+  netlist=$output/netlist.v
   echo "scan_shift: writing $netlist from $database"
   cat > "$output/write_netlist.tcl" <<EOF
 read_db {$database}
