@@ -14,7 +14,6 @@ include mk/model.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/formal.mk
-include mk/eco.mk
 
 # Run the function checks and the layout checks side by side
 test:
@@ -73,62 +72,42 @@ ci-floorplan: $(FLOW_BUILD)/5_place.odb
 	@grep "FAIL pins/s_axis_tdata" $(FLOW_BUILD)/cases/move_pin.log
 	@echo "ci: check_floorplan failed on the moved pin, as it must"
 
-# Hand-off views of release 1.1's final database in build/handoff, and of the ECO's in build/eco1/handoff
+# Hand-off views of the final database in build/handoff
 handoff:
 	$(MAKE) --no-print-directory handoff-build
-	$(MAKE) --no-print-directory eco-handoff
 
-# Sign off release 1.1 and its ECO: each flow, the hand-off views and the own checks, then the sign-off command alone
-# Release 1.1's flow to GDS and the ECO's synthesis run first, side by side. Then release 1.1's hand-off views and
-# own checks run beside the ECO's stage, three own checks at a time, and the ECO's views and own checks follow. Their
-# output is in build/logs. The sign-off command then runs alone on each configuration in turn, release 1.1's first:
-# its rtl check pairs the registers that synthesis merged by a search that stops after a fixed wall-clock time, which
-# patience does not lengthen, and with the own checks beside it that search ran out in one run and the check failed.
-# The search's tool runs also wait for the command's own core slots, so the command gets ten of them, where six left
-# that search 7 minutes of its 30 (runs/r14_repeatable_signoff.rst). Last, the own check that stands in for the
-# ECO's open equiv item proves the next states that the command left undecided (tb/pending).
+# Sign off the block: the flow, the hand-off views and the own checks, then the sign-off command alone
+# The flow runs to GDS first. Then the hand-off views and the own checks run side by side, four own checks at a time,
+# with their output in build/logs. The sign-off command then runs alone: its rtl check pairs the registers that
+# synthesis merged by a search that stops after a fixed wall-clock time, which patience does not lengthen, and with
+# the own checks beside it that search ran out in one run and the check failed. The search's tool runs also wait for
+# the command's own core slots, so the command gets ten of them, where six left that search 7 minutes of its 30
+# (runs/r14_repeatable_signoff.rst).
 # build/logs/load.csv samples every 10 s the threads and CPU of all that make signoff started, the sign-off
 # command's own CPU, and the machine's running threads.
-# SIGNOFF_ARGS=--record writes each configuration's figures to runs/signoff.csv.
-# Once a flow's final products are built, the sub-makes that run side by side take them as they are (make -o), so
+# SIGNOFF_ARGS=--record writes the figures to runs/signoff.csv.
+# Once the flow's final products are built, the sub-makes that run side by side take them as they are (make -o), so
 # that no two of them rewrite the same stage stamp at once.
 FLOW_FINAL_FILES = $(addprefix $(FLOW_BUILD)/,6_final.odb 6_final.v 6_final.def 6_final_slow.spef 6_final_fast.spef 6_final.gds)
-ECO_FINAL_FILES = $(addprefix $(ECO_FLOW)/,6_final.odb 6_final.v 6_final.def 6_final_slow.spef 6_final_fast.spef 6_final.gds)
 SIGNOFF_THREADS ?= 10
-SIGNOFF_CONFIGS = markeb_txf markeb_txf_$(ECO_NAME)
 OWN_CHECKS = checks checks-fails reset-xcheck reset-xcheck-fails formal bench-rules-fails
 OWN_CHECK_JOBS ?= 4
-# Beside the ECO stage's four threads, three own checks at a time keep the load to the machine's cores.
-OWN_CHECKS_BESIDE_ECO ?= 3
 signoff:
 	@mkdir -p build/logs
 	@python3 scripts/load_sample.py build/logs/load.csv 10 build/signoff/markeb_txf/rtl & sampler_pid=$$!; \
 	trap 'kill $$sampler_pid 2>/dev/null' EXIT; \
 	status=0; \
-	echo "signoff: release 1.1's flow and the ECO's synthesis started at $$(date -u +%H:%M:%S)"; \
-	$(MAKE) --no-print-directory -j 2 flow-final eco-synth || exit 1; \
-	echo "signoff: hand-off views, own checks and the ECO's stage started at $$(date -u +%H:%M:%S), logs in build/logs"; \
-	$(MAKE) --no-print-directory handoff-build > build/logs/handoff.log 2>&1 & handoff_pid=$$!; \
-	$(MAKE) --no-print-directory -k -j $(OWN_CHECKS_BESIDE_ECO) $(OWN_CHECKS) > build/logs/own-checks.log 2>&1 & checks_pid=$$!; \
-	$(MAKE) --no-print-directory eco-final $(addprefix -o ,$(FLOW_FINAL_FILES)) > build/logs/eco.log 2>&1 & eco_pid=$$!; \
-	if ! wait $$handoff_pid; then status=1; tail -n 20 build/logs/handoff.log; echo "signoff: release 1.1's views failed"; fi; \
+	echo "signoff: the flow started at $$(date -u +%H:%M:%S)"; \
+	$(MAKE) --no-print-directory flow-final || exit 1; \
+	echo "signoff: hand-off views and own checks started at $$(date -u +%H:%M:%S), logs in build/logs"; \
+	$(MAKE) --no-print-directory handoff-build $(addprefix -o ,$(FLOW_FINAL_FILES)) > build/logs/handoff.log 2>&1 & handoff_pid=$$!; \
+	$(MAKE) --no-print-directory -k -j $(OWN_CHECK_JOBS) $(OWN_CHECKS) $(addprefix -o ,$(FLOW_FINAL_FILES)) \
+	  > build/logs/own-checks.log 2>&1 & checks_pid=$$!; \
+	if ! wait $$handoff_pid; then status=1; tail -n 20 build/logs/handoff.log; echo "signoff: the hand-off views failed"; fi; \
 	if ! wait $$checks_pid; then status=1; echo "signoff: some own checks failed"; fi; \
-	if ! wait $$eco_pid; then tail -n 20 build/logs/eco.log; echo "signoff: the ECO's stage failed"; exit 1; fi; \
-	grep -E "^eco: (FAIL|wrote)|_ps" build/logs/eco.log | grep -v "^ " || true; \
-	echo "signoff: the ECO's views and own checks started at $$(date -u +%H:%M:%S)"; \
-	$(MAKE) --no-print-directory handoff-build HANDOFF_FLOW=$(ECO_FLOW) $(addprefix -o ,$(FLOW_FINAL_FILES) $(ECO_FINAL_FILES)) \
-	  > build/logs/eco-handoff.log 2>&1 & handoff_pid=$$!; \
-	$(MAKE) --no-print-directory -k eco-own-checks > build/logs/eco-checks.log 2>&1 & checks_pid=$$!; \
-	if ! wait $$handoff_pid; then status=1; tail -n 20 build/logs/eco-handoff.log; echo "signoff: the ECO's views failed"; fi; \
-	if ! wait $$checks_pid; then status=1; echo "signoff: some own checks of the ECO failed"; fi; \
-	for log in own-checks eco-checks; do \
-	  grep -E "^[a-z_]+: (PASS|FAIL)|failed on .*, as it must|XCHECK (PASS|FAIL)|^(PASS|FAIL) " build/logs/$$log.log | sed "s/^/$$log: /" || true; \
-	done; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	  echo "signoff: the sign-off command starts alone on $$config at $$(date -u +%H:%M:%S)"; \
-	  signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/$$config || status=1; \
-	done; \
-	$(MAKE) --no-print-directory eco-equiv-point || status=1; \
+	grep -E "^[a-z_]+: (PASS|FAIL)|failed on .*, as it must|XCHECK (PASS|FAIL)|^(PASS|FAIL) " build/logs/own-checks.log || true; \
+	echo "signoff: the sign-off command starts alone at $$(date -u +%H:%M:%S)"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/markeb_txf || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some checks failed, see above"; fi; \
 	exit $$status
 
@@ -159,4 +138,4 @@ unit:
 	for test in tests/unit/*/run.sh; do bash $$test; done
 
 clean:
-	rm -rf build/flow build/handoff build/eco1 build/signoff build/logs
+	rm -rf build/flow build/handoff build/signoff build/logs
