@@ -343,9 +343,9 @@ All registers are in the core domain and are reset by ``rst_core_n`` only.
 CTX_CONN and CTX_DATA0 to CTX_DATA3 have no reset. They keep their contents
 through a core reset and are unknown until first written. Because a read waits
 for the live clear, STATUS[0] reads 1. The counters count from 0 after a core
-reset. A resync is counted in RESYNC_COUNT from the cycle it appears on the
-resync port. With DESC_TIMEOUT at 0, a segment that finds no descriptor times
-out at once.
+reset. RESYNC_COUNT counts a resync when it is raised, so a resync that waits
+behind the one on the resync port is already counted. With DESC_TIMEOUT at 0,
+a segment that finds no descriptor times out at once.
 
 A segment waits from the cycle in which the block reaches its record start,
 which is after its last beat is stored. For a segment that begins at a record
