@@ -129,9 +129,10 @@ up to and including the first beat with tlast, because a beat after a reset
 cannot be told from a segment's middle. After each core reset, before the first
 real segment, hand the segmentation engine a short segment for a disabled
 connection, for example one beat on a connection whose enable bit is 0, so that
-the discard consumes it. Otherwise the discard takes the first real segment,
-the next segment of its connection misses, and the connection parks until you
-answer the resync. If the discard has already ended on an earlier tlast, the
+the discard consumes it. Otherwise the discard takes the first real segment.
+Its connection stays in the restart state and drops its later segments,
+counted and without a resync, until the lost segment is sent again at the
+restart point. If the discard has already ended on an earlier tlast, the
 short segment is dropped as a disabled connection's and counted in
 SEG_DROPPED.
 
@@ -453,8 +454,7 @@ fall of ``rst_core_n`` until at least 256 cycles after its rise, which gives the
 receive side's own reset synchronizer that time. On ``s_axis`` the block
 discards beats up to and including the first tlast, and the short segment of
 the second rule is what the discard consumes. Without it, the first real
-segment is lost and its connection parks until you answer the resync with a
-restart.
+segment is lost, as the section Streams describes.
 
 Where requests meet
 =====================
@@ -543,8 +543,7 @@ Where requests meet
    * - The first segment after a core reset, power-up included
      - Ingress discards beats up to and including the first tlast. Without a
        short segment for a disabled connection sent first, the first real
-       segment is discarded, the next segment of its connection misses, and
-       the connection parks and raises a resync.
+       segment is discarded, with the outcome given in the section Streams.
    * - A restart descriptor while the restart queue is full
      - desc_ready is low until the scheduler applies a queued restart. A
        segment waiting for a descriptor meanwhile can run out of time.

@@ -446,8 +446,8 @@ The discard applies after every core reset, power-up included. After each one,
 and before the first real segment, the driver must hand the segmentation engine
 a short segment for a disabled connection, for example one beat on a connection
 whose enable bit is 0, so that the discard consumes it. Otherwise the discard
-takes the first real segment, the next segment of that connection misses its
-sequence number, and the connection parks until a resync and restart. If the
+takes the first real segment, with the outcome given in the interface
+specification, section Streams. If the
 discard has already ended on an earlier tlast, the short segment reaches the
 scheduler and is dropped and counted as a disabled connection's segment.
 
