@@ -351,11 +351,11 @@ a segment that finds no descriptor times out at once.
 A segment waits from the cycle in which the block reaches its record start,
 which is after its last beat is stored. For a segment that begins at a record
 start of an active connection and reaches a block with nothing else in flight,
-``resync_valid`` of its time-out rises DESC_TIMEOUT + 9 core cycles after the
-rising edge of ``clk_core`` that takes its last beat on ``s_axis``: 4,105
-cycles at the reset value of release 1.2, and 1,033 at that of release 1.1. A
-record start later in a segment, or a segment queued behind others, starts its
-wait later.
+count the rising edge of ``clk_core`` that takes its last beat on ``s_axis`` as
+edge 0. The ``resync_valid`` of its time-out is first sampled high at edge
+DESC_TIMEOUT + 9 (4,105 at the reset value of release 1.2, 1,033 at that of
+release 1.1). A record start later in a segment, or a segment queued behind
+others, starts its wait later.
 
 The live words read through LIVE_RECORD, LIVE_STATUS and LIVE_RECSEQ have the
 layouts given in the specification, section Live state.
