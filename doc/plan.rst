@@ -70,9 +70,10 @@ credit return. The driver may have at most 32 unreleased posts, counting a
 dropped descriptor as released.
 
 A restart descriptor takes no pool entry. It enters a restart queue of four
-entries, which the scheduler drains between segments, ahead of the next
-segment. When a restart is accepted at the port, every older pool entry of its
-connection is discarded and counted as released at once. The driver then
+entries. The scheduler applies a queued restart whenever no segment is in
+progress, so the queue also drains without traffic. When a restart is
+accepted at the port, every older pool entry of its connection is discarded
+and counted as released at once. The driver then
 reposts every record after the restart record. A new connection is started
 with a restart descriptor for its first record. desc_ready is high except in
 reset, during the live clear, and while the restart queue is full.
