@@ -142,7 +142,8 @@ Input segment                 Outcome on m_axis
 processed, not replay         sent, same beats, tkeep, tid, tuser[31:0]
 processed replay              nothing
 dropped (see below)           nothing
-longer than 2,048 bytes       nothing, counted in SEG_DROPPED
+longer than 2,048 bytes       nothing, counted in SEG_DROPPED and in the
+                              connection's dropped-segment count
 times out after beats left    beats already sent, then the abort beat
 ============================  ==================================================
 
