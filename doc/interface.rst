@@ -495,7 +495,8 @@ Where requests meet
      - It stays in the pool and is taken by the first record start after the
        restart record. A normal descriptor posted before the restart is
        discarded by it.
-   * - A restart of a connection whose segment waits at a record start
+   * - A restart of a connection whose segment waits at a record start, or
+       reaches one while the restart is queued
      - The wait ends at the restart's transfer. The segment is dropped and
        counted without park or resync, ended by the abort beat if part of it
        has left. The restart is then applied.
