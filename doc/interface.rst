@@ -129,9 +129,10 @@ up to and including the first beat with tlast, because a beat after a reset
 cannot be told from a segment's middle. After each core reset, before the first
 real segment, hand the segmentation engine a short segment for a disabled
 connection, for example one beat on a connection whose enable bit is 0, so that
-the discard consumes it. Otherwise the discard takes the first real segment,
-the next segment of its connection misses, and the connection parks until you
-answer the resync. If the discard has already ended on an earlier tlast, the
+the discard consumes it. Otherwise the discard takes the first real segment.
+Its connection stays in the restart state and drops its later segments,
+counted and without a resync, until the lost segment is sent again at the
+restart point. If the discard has already ended on an earlier tlast, the
 short segment is dropped as a disabled connection's and counted in
 SEG_DROPPED.
 
@@ -141,7 +142,8 @@ Input segment                 Outcome on m_axis
 processed, not replay         sent, same beats, tkeep, tid, tuser[31:0]
 processed replay              nothing
 dropped (see below)           nothing
-longer than 2,048 bytes       nothing, counted in SEG_DROPPED
+longer than 2,048 bytes       nothing, counted in SEG_DROPPED and in the
+                              connection's dropped-segment count
 times out after beats left    beats already sent, then the abort beat
 ============================  ==================================================
 
@@ -343,18 +345,18 @@ All registers are in the core domain and are reset by ``rst_core_n`` only.
 CTX_CONN and CTX_DATA0 to CTX_DATA3 have no reset. They keep their contents
 through a core reset and are unknown until first written. Because a read waits
 for the live clear, STATUS[0] reads 1. The counters count from 0 after a core
-reset. A resync is counted in RESYNC_COUNT from the cycle it appears on the
-resync port. With DESC_TIMEOUT at 0, a segment that finds no descriptor times
-out at once.
+reset. RESYNC_COUNT counts a resync when it is raised, so a resync that waits
+behind the one on the resync port is already counted. With DESC_TIMEOUT at 0,
+a segment that finds no descriptor times out at once.
 
 A segment waits from the cycle in which the block reaches its record start,
 which is after its last beat is stored. For a segment that begins at a record
 start of an active connection and reaches a block with nothing else in flight,
-``resync_valid`` of its time-out rises DESC_TIMEOUT + 9 core cycles after the
-rising edge of ``clk_core`` that takes its last beat on ``s_axis``: 4,105
-cycles at the reset value of release 1.2, and 1,033 at that of release 1.1. A
-record start later in a segment, or a segment queued behind others, starts its
-wait later.
+count the rising edge of ``clk_core`` that takes its last beat on ``s_axis`` as
+edge 0. The ``resync_valid`` of its time-out is first sampled high at edge
+DESC_TIMEOUT + 9 (4,105 at the reset value of release 1.2, 1,033 at that of
+release 1.1). A record start later in a segment, or a segment queued behind
+others, starts its wait later.
 
 The live words read through LIVE_RECORD, LIVE_STATUS and LIVE_RECSEQ have the
 layouts given in the specification, section Live state.
@@ -453,8 +455,7 @@ fall of ``rst_core_n`` until at least 256 cycles after its rise, which gives the
 receive side's own reset synchronizer that time. On ``s_axis`` the block
 discards beats up to and including the first tlast, and the short segment of
 the second rule is what the discard consumes. Without it, the first real
-segment is lost and its connection parks until you answer the resync with a
-restart.
+segment is lost, as the section Streams describes.
 
 Where requests meet
 =====================
@@ -494,7 +495,8 @@ Where requests meet
      - It stays in the pool and is taken by the first record start after the
        restart record. A normal descriptor posted before the restart is
        discarded by it.
-   * - A restart of a connection whose segment waits at a record start
+   * - A restart of a connection whose segment waits at a record start, or
+       reaches one while the restart is queued
      - The wait ends at the restart's transfer. The segment is dropped and
        counted without park or resync, ended by the abort beat if part of it
        has left. The restart is then applied.
@@ -543,8 +545,7 @@ Where requests meet
    * - The first segment after a core reset, power-up included
      - Ingress discards beats up to and including the first tlast. Without a
        short segment for a disabled connection sent first, the first real
-       segment is discarded, the next segment of its connection misses, and
-       the connection parks and raises a resync.
+       segment is discarded, with the outcome given in the section Streams.
    * - A restart descriptor while the restart queue is full
      - desc_ready is low until the scheduler applies a queued restart. A
        segment waiting for a descriptor meanwhile can run out of time.
