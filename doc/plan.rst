@@ -230,7 +230,11 @@ first and last payload byte of the piece, counted from the record's first
 ciphertext byte. The ring gets blocks floor(p0 / 16) to floor(p1 / 16), except
 that block floor(p0 / 16) is left out when the piece is the segment's first and
 p0 is not a multiple of 16, because that block is in ``u_live_ekctr``. When p1
-is the record's last ciphertext byte (P - 1), E(K, J0) follows.
+is the record's last ciphertext byte (P - 1), E(K, J0) follows. The scheduler
+and the data stage both take P as 0 for an L of 16 or less. Such a record has
+no payload blocks, and E(K, J0) goes with the piece that reaches the end of its
+header. Its bytes are undefined, but the data stage uses exactly the blocks
+that the ring encrypts for it, so the other connections are unaffected.
 
 The scheduler is the only writer of control state (``u_live_record``,
 ``u_live_recseq``, ``u_live_status``). It fetches the next segment's control
@@ -402,8 +406,10 @@ request level into the core and its acknowledge level back, each through a
 two-flop synchronizer ``txf_sync``, with address, write data and read data held
 stable while the level crosses. Levels are used rather than toggles so that the
 reset value, 0, is the idle state on both sides, and a reset of either domain
-alone cannot create or lose a request. Every crossing and asynchronous input
-is bounded by set_max_delay of one core period.
+alone cannot create or lose a request. ``rst_core_n`` also reaches the
+register side, through a reset synchronizer of its own on ``clk_reg``, so that
+the register side sees a core reset at once. Every crossing and asynchronous
+input is bounded by set_max_delay of one core period.
 
 Reset structure
 ---------------
@@ -452,9 +458,12 @@ specification, section Streams. If the
 discard has already ended on an earlier tlast, the short segment reaches the
 scheduler and is dropped and counted as a disabled connection's segment.
 
-The core holds the register acknowledge low through the reset and the live
-clear, and then serves a request that is still pending. The register side is
-not reset.
+The register side is not reset, but from the fall of ``rst_core_n`` it
+completes no access. Its request stays up, and an acknowledge that was still
+crossing from before the reset is dropped, since the reset may have undone
+the access. The core holds its acknowledge low through the reset and the live
+clear, and then carries the pending access out, again if it had already done
+so before the reset.
 
 Register reset alone
 --------------------
@@ -462,10 +471,11 @@ Register reset alone
 While ``rst_reg_n`` is low, ``reg_ack`` is low and the register side drops its
 request level to the core. The core side is untouched. A request that the core
 had already captured completes in the core, but its acknowledge is ignored.
-After its reset the register side waits two clk_reg cycles for its acknowledge
-synchronizer to refill with the core's level, and then until that level is low,
-before it passes a new request to the core. This keeps a stale acknowledge of
-the old request from completing a new one.
+Either reset clears the register side's acknowledge synchronizer. After it the
+register side waits two clk_reg cycles for the synchronizer to refill with the
+core's level, and then until that level is low, before it passes a new request
+to the core. This keeps a stale acknowledge of the old request from completing
+a new one, even while ``clk_core`` is stopped.
 
 Both resets
 -----------
@@ -498,7 +508,9 @@ for ``rst_reg_n``. The three cycles over the need are margin for a reset input
 that comes from another clock domain. The handshake between the domains needs
 no extra length, because the live clear holds the core's acknowledge low for
 256 core cycles, and the register side waits for the acknowledge to be seen low
-after its own reset.
+after its own reset. The register side's synchronizer of ``rst_core_n`` holds
+the core reset for at least two clk_reg cycles after the input rises, however
+short the input's low phase.
 
 Throughput and latency
 ======================
