@@ -1608,6 +1608,7 @@ module markeb_txf_tb;
     run_traffic(20, SIZE_MIXED);
     check_all();
     check_live(10);
+    test_replay_finish();
   endtask
 
   // Check one live snapshot taken during traffic for consistency
@@ -1657,6 +1658,34 @@ module markeb_txf_tb;
   // Wait for the last beat of the segment queued last
   task automatic wait_last_input_beat();
     while (segment_queue.size() > 0 || s_busy || wait_last_beat < 0) @(posedge clk_core);
+  endtask
+
+  // A record whose last byte leaves only in a replay segment
+  task automatic test_replay_finish();
+    connection_stream st;
+    stream_record r;
+    logic [63:0] record;
+    logic [63:0] status;
+    logic [63:0] recseq;
+    make_stream(11, 0, st, 17, 200);
+    st.length_min = 40;
+    st.length_max = 200;
+    r = st.records[0];
+    $display("resync: the last byte of a record of L = %0d leaves in a replay segment", r.length);
+    expect_outcome(send_segment(st, 10), SEGMENT_SENT, "first 10 bytes of the restart record");
+    expect_outcome(send_segment(st, int'(r.finish() - st.send_offset) + 3, 1), SEGMENT_REPLAYED,
+                   "replay segment over the record end");
+    expect_outcome(send_segment(st, 20), SEGMENT_SENT, "segment after the replay");
+    drain(50);
+
+    // Read the live words with the block idle
+    read_live(st.conn, record, status, recseq);
+    $display("resync: LIVE_STATUS %h, finished records %0d", status, status[15:0]);
+    if (status[15:0] !== model.conns[st.conn].finished) begin
+      fail($sformatf("conn %0d LIVE_STATUS finished records %0d, expected %0d: a record whose last byte left only in a replay segment was counted, but a record is finished only when its last byte leaves in a sent segment",
+                     st.conn, status[15:0], model.conns[st.conn].finished));
+    end
+    check_all();
   endtask
 
   // Two segments wait at a record start with DESC_TIMEOUT never written since the core reset
