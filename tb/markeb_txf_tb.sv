@@ -1609,6 +1609,7 @@ module markeb_txf_tb;
     check_all();
     check_live(10);
     test_replay_finish();
+    test_timeout_lowered(t);
   endtask
 
   // Check one live snapshot taken during traffic for consistency
@@ -1685,6 +1686,47 @@ module markeb_txf_tb;
       fail($sformatf("conn %0d LIVE_STATUS finished records %0d, expected %0d: a record whose last byte left only in a replay segment was counted, but a record is finished only when its last byte leaves in a sent segment",
                      st.conn, status[15:0], model.conns[st.conn].finished));
     end
+    check_all();
+  endtask
+
+  // A DESC_TIMEOUT write below the cycles that a segment has already waited
+  task automatic test_timeout_lowered(connection_stream st);
+    longint missed;
+    longint delay;
+    $display("resync: DESC_TIMEOUT lowered from 2,000 to 1 after a segment has waited 1,000 cycles");
+    set_desc_timeout(2000);
+    approach_record_end(st);
+    drain(50);
+    missed = st.send_offset;
+    wait_last_beat = -1;
+    wait_resync = -1;
+    expect_outcome(send_segment(st, 16, 0, 1), SEGMENT_TIMED_OUT, "16-byte segment at a record start with no descriptor");
+    wait_last_input_beat();
+    while (wait_cycle < wait_last_beat + 1000) @(posedge clk_core);
+    if (wait_resync >= 0) begin
+      fail($sformatf("segment timed out %0d cycles after its last beat with DESC_TIMEOUT at 2,000",
+                     wait_resync - wait_last_beat));
+    end
+    set_desc_timeout(1);
+
+    // Expect the time-out at once or when the old value runs out
+    while (wait_resync < 0 && wait_cycle <= wait_last_beat + 2000 + TIMEOUT_TO_RESYNC) @(posedge clk_core);
+    if (wait_resync < 0) begin
+      fail($sformatf("no time-out resync %0d cycles after the segment's last beat, although DESC_TIMEOUT was written from 2,000 to 1 after 1,000 cycles of its wait: the wait must use the old or the new value",
+                     2000 + TIMEOUT_TO_RESYNC));
+
+      // Wait for the late resync without the watchdog
+      while (wait_resync < 0 && wait_cycle < wait_last_beat + 70000) begin
+        last_progress = core_cycle;
+        @(posedge clk_core);
+      end
+    end
+    delay = (wait_resync < 0) ? -1 : wait_resync - wait_last_beat;
+    $display("resync: time-out resync %0d cycles after the segment's last beat", delay);
+    wait_resyncs();
+    set_desc_timeout(DESC_TIMEOUT_RESET);
+    recover(st, missed);
+    for (int n = 0; n < 3; n++) expect_outcome(send_segment(st, pick_bytes(st, SIZE_MIXED)), SEGMENT_SENT, "after the time-out");
     check_all();
   endtask
 
