@@ -358,6 +358,11 @@ module markeb_txf_tb;
   logic [7:0] m_id_before;
   logic [31:0] m_user_before;
 
+  // Connections whose records are undefined, and the segment of one being passed over
+  bit unchecked_conns [int];
+  bit m_passing_over = 0;
+  longint segments_passed_over = 0;
+
   // Segment that the checker saw end on this edge
   bit ended = 0;
   int ended_beats = 0;
@@ -504,8 +509,15 @@ module markeb_txf_tb;
     if (transferred && checks_armed) begin
       last_progress = core_cycle;
       ended = 0;
-      check_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser);
-      sink_beat(m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser);
+
+      // Pass over the segments of a connection whose records are undefined
+      if (m_passing_over || (m_current == null && unchecked_conns.exists(int'(m_axis_tid)))) begin
+        if (!m_passing_over) segments_passed_over++;
+        m_passing_over = !m_axis_tlast;
+      end else begin
+        check_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser);
+        sink_beat(m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser);
+      end
     end
     if (m_ready_percent >= 100) m_axis_tready <= 1;
     else m_axis_tready <= (noise() % 100 < m_ready_percent);
@@ -530,7 +542,10 @@ module markeb_txf_tb;
     r_ready_before = resync_ready;
     r_data_before = resync_data;
 
-    if (transferred && checks_armed) begin
+    if (transferred && checks_armed && unchecked_conns.exists(int'(resync_data[7:0]))) begin
+      last_progress = core_cycle;
+      $display("resync of connection %0d passed over, its records are undefined: %h", resync_data[7:0], resync_data);
+    end else if (transferred && checks_armed) begin
       last_progress = core_cycle;
       resyncs_checked++;
       if (model.expected_resync.size() == 0) begin
@@ -586,6 +601,13 @@ module markeb_txf_tb;
                model.expected_resync.size());
       conclude("no progress for too long");
     end
+  end
+
+  // Time the last beat on either stream
+  longint stream_moved_cycle = 0;
+
+  always @(posedge clk_core) begin
+    if ((s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready)) stream_moved_cycle = core_cycle;
   end
 
   // Register port master
@@ -1056,6 +1078,7 @@ module markeb_txf_tb;
   function automatic void core_reset_flush();
     model.core_reset();
     m_current = null;
+    m_passing_over = 0;
     segment_queue.delete();
     desc_queue.delete();
     desc_busy = 0;
@@ -1310,6 +1333,96 @@ module markeb_txf_tb;
       pace(3);
       if (n % 6 == 5) $display("short_records: %0d segments queued, %0d checked", n + 1, segments_checked);
     end
+    check_all();
+    test_undefined_length();
+  endtask
+
+  // Queue a segment that the model does not see
+  function automatic void queue_unchecked_segment(int conn, logic [31:0] seq, int bytes, int barrier);
+    segment_item_t item;
+    item.conn = conn;
+    item.seq = seq;
+    item.bytes = bytes;
+    item.replay = 0;
+    item.barrier = barrier;
+    item.junk = 0;
+    segment_queue.push_back(item);
+  endfunction
+
+  // Wait for the expected output, failing when both streams stop
+  task automatic wait_streams_moving(longint limit, string what, output bit stopped);
+    stopped = 0;
+    stream_moved_cycle = core_cycle;
+    while (segment_queue.size() > 0 || s_busy || desc_queue.size() > 0 || desc_busy ||
+           model.expected_out.size() > 0 || m_current != null) begin
+      @(posedge clk_core);
+      if (core_cycle - stream_moved_cycle > limit) begin
+        fail($sformatf("no beat on s_axis or m_axis for %0d core cycles after %s, with %0d segments of other connections still to leave: a descriptor with L outside 17 to 16,640 must leave other connections unaffected",
+                       limit, what, model.expected_out.size() + (m_current != null)));
+        stopped = 1;
+        return;
+      end
+    end
+  endtask
+
+  // Connection X gets L = 16 or 11, from a restart or a normal descriptor, and sends one segment over it. Its
+  // records are undefined, so the checkers pass over its output, and the segments of A behind it must leave whole.
+  task automatic test_undefined_length();
+    connection_stream a;
+    int x_conn = 43;
+    int limit = DESC_TIMEOUT_RESET + 4000;
+    logic [31:0] value;
+    string kinds [2] = '{"restart", "normal"};
+    setup_connection(x_conn, 1, {8{$urandom}}, {3{$urandom}});
+    make_stream(44, 0, a, 100, 3000);
+    unchecked_conns[x_conn] = 1;
+    for (int n = 0; n < 4; n++) begin
+      int length = (n % 2 == 0) ? 16 : 11;
+      bit by_restart = n < 2;
+      logic [31:0] start = $urandom;
+      int first_length = by_restart ? length : 17 + $urandom_range(60);
+      int barrier;
+      int bytes;
+      bit stopped;
+      string what;
+      drain(50);
+
+      // Post X's descriptors and queue its segment ahead of six segments of A
+      barrier = push_restart(x_conn, start, 64'd0, first_length) + 1;
+      if (by_restart) begin
+        bytes = 22 + $urandom_range(178);
+      end else begin
+        barrier = push_normal(x_conn, length) + 1;
+        bytes = 5 + first_length + 25 + $urandom_range(100);
+      end
+      what = $sformatf("a %0d-byte segment of connection %0d with L = %0d from a %s descriptor", bytes, x_conn, length,
+                       kinds[!by_restart]);
+      $display("short_records: %s, then six segments of connection %0d", what, a.conn);
+      queue_unchecked_segment(x_conn, start, bytes, barrier);
+      for (int k = 0; k < 6; k++) begin
+        expect_outcome(send_segment(a, 16 + $urandom_range(MAX_SEGMENT - 16)), SEGMENT_SENT, "segment behind X's");
+      end
+      wait_streams_moving(limit, what, stopped);
+
+      // Clear a stopped block with a core reset
+      if (stopped) begin
+        $display("short_records: core reset to clear the stopped block");
+        pulse_core_reset(8);
+        restart_streams_after_reset();
+        wait_core_ready();
+      end
+    end
+
+    // Restart X with a valid length, then take its counts from the block
+    void'(push_restart(x_conn, $urandom, 64'd0, 100));
+    drain(200);
+    reg_read(ADDR_SEG_DROPPED, value);
+    model.seg_dropped = value;
+    reg_read(ADDR_RESYNC_COUNT, value);
+    model.resync_count = value;
+    $display("short_records: %0d segments of connection %0d passed over, SEG_DROPPED %0d and RESYNC_COUNT %0d taken from the block",
+             segments_passed_over, x_conn, model.seg_dropped, model.resync_count);
+    unchecked_conns.delete(x_conn);
     check_all();
   endtask
 
