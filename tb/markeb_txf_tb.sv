@@ -43,6 +43,7 @@ module markeb_txf_tb;
   real period_ns;
   int core_high_ps;
   int core_low_ps;
+  bit core_clock_stopped = 0;
 
   // Stream in
   logic s_axis_tvalid = 0;
@@ -177,7 +178,7 @@ module markeb_txf_tb;
     core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
     forever begin
       #(core_low_ps * 1ps);
-      clk_core = 1;
+      clk_core = !core_clock_stopped;
       #(core_high_ps * 1ps);
       clk_core = 0;
     end
@@ -658,7 +659,7 @@ module markeb_txf_tb;
       reg_req <= 0;
       reg_first_after_reset = 1;
     end else begin
-      if (core_blocked()) reg_disturbed = 1;
+      if (core_blocked() || core_clock_stopped) reg_disturbed = 1;
       case (reg_state)
         0: begin
           if (reg_queue.size() > 0 && !reg_ack) begin
@@ -670,7 +671,7 @@ module markeb_txf_tb;
             reg_state = 1;
             reg_wait = 0;
             reg_hold = 0;
-            reg_disturbed = core_blocked();
+            reg_disturbed = core_blocked() || core_clock_stopped;
           end
         end
         1: begin
@@ -700,6 +701,13 @@ module markeb_txf_tb;
       endcase
     end
   end
+
+  // Time the handshake edges
+  realtime reg_req_rise_time = 0;
+  realtime reg_ack_rise_time = 0;
+
+  always @(posedge reg_req) reg_req_rise_time = $realtime;
+  always @(posedge reg_ack) reg_ack_rise_time = $realtime;
 
   // Carry out one access and wait for it
   task automatic reg_access(bit we, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
@@ -2544,6 +2552,81 @@ module markeb_txf_tb;
       run_traffic(25, SIZE_MIXED, 4);
       check_all();
     end
+    test_stale_acknowledge();
+  endtask
+
+  // Clear the register side after an access that never completed
+  task automatic clear_register_side();
+    #1.1ns;
+    rst_reg_n = 0;
+    repeat (10) @(posedge clk_reg);
+    #1.3ns;
+    rst_reg_n = 1;
+  endtask
+
+  // Register reset while the core's acknowledge of the last write is high and clk_core is stopped
+  task automatic test_stale_acknowledge();
+    logic [31:0] value;
+    logic [31:0] unused_first;
+    logic [31:0] unused_second;
+    bit aborted_first;
+    bit aborted_second;
+    bit second_done;
+    realtime release_time;
+    realtime restart_time;
+    $display("resets: register reset with clk_core stopped while the core acknowledges a write");
+    drain(50);
+    set_desc_timeout(777);
+
+    // Stop clk_core once the write of 100 is acknowledged, so that the core's acknowledge stays high, then reset the
+    // register side
+    fork
+      reg_access(1, ADDR_DESC_TIMEOUT, 32'd100, unused_first, aborted_first);
+    join_none
+    @(posedge reg_ack);
+    core_clock_stopped = 1;
+    while (reg_req) @(posedge clk_reg);
+    repeat (2) @(posedge clk_reg);
+    #1.1ns;
+    rst_reg_n = 0;
+    repeat (10) @(posedge clk_reg);
+    #1.3ns;
+    rst_reg_n = 1;
+    release_time = $realtime;
+
+    // Write 200 while clk_core is stopped
+    second_done = 0;
+    fork
+      begin
+        reg_access(1, ADDR_DESC_TIMEOUT, 32'd200, unused_second, aborted_second);
+        second_done = 1;
+      end
+    join_none
+    repeat (50) @(posedge clk_reg);
+    if (reg_ack_rise_time > release_time) begin
+      fail($sformatf("reg_ack rose %0.1f ns after the register reset with clk_core stopped, so the core's acknowledge of the write before the reset completed a write that the core never saw: after a register reset an access must wait until the core's acknowledge of the old access has fallen",
+                     (reg_ack_rise_time - release_time) / 1ns));
+    end
+
+    // Restart clk_core and let the write complete
+    core_clock_stopped = 0;
+    restart_time = $realtime;
+    for (int n = 0; n < 400 && !second_done; n++) @(posedge clk_reg);
+    if (!second_done) begin
+      fail("the write after the register reset was not acknowledged within 400 clk_reg cycles of clk_core running again");
+      clear_register_side();
+      while (!second_done) @(posedge clk_reg);
+    end else if (reg_ack_rise_time > restart_time) begin
+      $display("resets: the write after the register reset acknowledged %0.1f ns after clk_core started again",
+               (reg_ack_rise_time - restart_time) / 1ns);
+    end
+    reg_read(ADDR_DESC_TIMEOUT, value);
+    $display("resets: DESC_TIMEOUT reads %0d after the register reset and the write of 200", value);
+    if (value !== 32'd200) begin
+      fail($sformatf("DESC_TIMEOUT reads %0d after a register reset with clk_core stopped and a write of 200: the write was completed without reaching the core",
+                     value));
+    end
+    set_desc_timeout(DESC_TIMEOUT_RESET);
   endtask
 
   // Main sequence
