@@ -2553,6 +2553,7 @@ module markeb_txf_tb;
       check_all();
     end
     test_stale_acknowledge();
+    test_reset_in_access();
   endtask
 
   // Clear the register side after an access that never completed
@@ -2627,6 +2628,147 @@ module markeb_txf_tb;
                      value));
     end
     set_desc_timeout(DESC_TIMEOUT_RESET);
+  endtask
+
+  // Core reset at a set time, held for its minimum length
+  task automatic core_reset_now();
+    rst_core_n = 0;
+    core_reset_fall_time = $realtime;
+    desc_valid <= 0;
+    core_reset_flush();
+    repeat (8) @(posedge clk_core);
+    #0.3ns;
+    rst_core_n = 1;
+    core_ready_checked = 0;
+  endtask
+
+  // Set the block up for one access of the sweep and give the value that a read finds before the reset
+  task automatic prepare_access(int kind, output logic [31:0] value_before);
+    drain(20);
+    set_desc_timeout(777);
+    value_before = 32'd777;
+    if (kind == 2) begin
+      for (int n = 0; n < 2; n++) begin
+        expect_outcome(push_segment(FLUSH_CONN, $urandom, 1 + $urandom_range(15), 0, 0), SEGMENT_DROPPED,
+                       "segment of the disabled connection");
+      end
+      drain(50);
+      value_before = model.seg_dropped;
+      expect_reg(ADDR_SEG_DROPPED, value_before, "SEG_DROPPED before the core reset");
+    end
+  endtask
+
+  // Core reset at times across one register access: a DESC_TIMEOUT write or read, a SEG_DROPPED read and a live
+  // read command. An access not acknowledged at the fall must wait for the live clear and then be carried out.
+  task automatic test_reset_in_access();
+    string names [4] = '{"DESC_TIMEOUT write", "DESC_TIMEOUT read", "SEG_DROPPED read", "live read command"};
+    logic [11:0] addresses [4] = '{ADDR_DESC_TIMEOUT, ADDR_DESC_TIMEOUT, ADDR_SEG_DROPPED, ADDR_CTX_CMD};
+    logic [31:0] write_data [4] = '{32'd6850, 32'd0, 32'd0, 32'h200};
+    bit writes [4] = '{1, 0, 0, 1};
+    int points = 28;
+    logic [31:0] value_before;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit aborted;
+    bit done;
+    streams.delete();
+    drain(50);
+    reg_write(ADDR_CTX_CONN, FLUSH_CONN);
+    for (int kind = 0; kind < 4; kind++) begin
+      real window;
+      int acked_count = 0;
+      int early_count = 0;
+      int wrong_count = 0;
+      string first_early = "";
+      string first_wrong = "";
+
+      // Time the access without a reset
+      prepare_access(kind, value_before);
+      reg_access(writes[kind], addresses[kind], write_data[kind], rdata, aborted);
+      window = (reg_ack_rise_time - reg_req_rise_time) / 1ns;
+      if (kind == 0) model.desc_timeout = 16'(write_data[kind]);
+      $display("resets: %s, reg_ack %0.1f ns after reg_req, core resets from 8.0 to %0.1f ns after it",
+               names[kind], window, window + 2.0);
+
+      for (int point = 0; point < points; point++) begin
+        real delay = 8.0 + (window + 2.0 - 8.0) * point / (points - 1);
+        realtime fall;
+        realtime ready;
+        bit acked;
+        logic [31:0] expected;
+        string line;
+
+        // Keep the fall off the clk_reg edges, 2 ns apart from reg_req
+        if (delay / 2.0 - $floor(delay / 2.0) < 0.03 || delay / 2.0 - $floor(delay / 2.0) > 0.97) delay += 0.1;
+        prepare_access(kind, value_before);
+        done = 0;
+        fork
+          begin
+            reg_access(writes[kind], addresses[kind], write_data[kind], rdata, aborted);
+            done = 1;
+          end
+        join_none
+        @(posedge reg_req);
+        #(delay * 1ns);
+        acked = reg_ack;
+        fall = $realtime;
+        core_reset_now();
+        while (!(desc_ready && s_axis_tready)) @(posedge clk_core);
+        ready = $realtime;
+        for (int n = 0; n < 500 && !done; n++) @(posedge clk_reg);
+        if (!done) begin
+          fail($sformatf("%s with a core reset %0.1f ns after reg_req was not acknowledged 2 us after the live clear",
+                         names[kind], delay));
+          clear_register_side();
+          while (!done) @(posedge clk_reg);
+          continue;
+        end
+
+        // Check the acknowledge time and the result
+        line = $sformatf("reset %0.1f ns after reg_req, reg_ack %0.1f ns after the fall", delay,
+                         (reg_ack_rise_time - fall) / 1ns);
+        if (acked) begin
+          acked_count++;
+          line = {line, ", acknowledged before it"};
+        end else if (reg_ack_rise_time < ready) begin
+          early_count++;
+          line = {line, $sformatf(", %0.1f ns before the core ports were ready", (ready - reg_ack_rise_time) / 1ns)};
+          if (first_early == "") first_early = line;
+        end
+        if (kind == 0) begin
+          reg_read(ADDR_DESC_TIMEOUT, value);
+          expected = acked ? 32'(DESC_TIMEOUT_RESET) : write_data[kind];
+          model.desc_timeout = 16'(expected);
+          line = {line, $sformatf(", then DESC_TIMEOUT reads %0d, expected %0d", value, expected)};
+        end else if (kind < 3) begin
+          value = rdata;
+          expected = acked ? value_before : 32'd0;
+          if (kind == 1 && !acked) expected = 32'(DESC_TIMEOUT_RESET);
+          line = {line, $sformatf(", read %0d, expected %0d", value, expected)};
+        end else begin
+          value = 0;
+          expected = 0;
+        end
+        if (value !== expected) begin
+          wrong_count++;
+          if (first_wrong == "") first_wrong = line;
+        end
+        $display("resets: %s, %s", names[kind], line);
+      end
+
+      // Report the sweep of this access
+      $display("resets: %s, %0d core resets, %0d after reg_ack rose, %0d with reg_ack inside the reset or the live clear, %0d with a wrong result",
+               names[kind], points, acked_count, early_count, wrong_count);
+      if (early_count > 0) begin
+        fail($sformatf("%s: reg_ack rose inside the core reset or the live clear at %0d of %0d reset times (%s), but an access not acknowledged when rst_core_n falls must be carried out after the live clear and only then acknowledged",
+                       names[kind], early_count, points, first_early));
+      end
+      if (wrong_count > 0) begin
+        fail($sformatf("%s: wrong result at %0d of %0d reset times (%s), but an access not acknowledged when rst_core_n falls must be carried out after the live clear, a read returning the value after the reset",
+                       names[kind], wrong_count, points, first_wrong));
+      end
+    end
+    check_all();
   endtask
 
   // Main sequence
