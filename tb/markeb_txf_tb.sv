@@ -2630,6 +2630,16 @@ module markeb_txf_tb;
     set_desc_timeout(DESC_TIMEOUT_RESET);
   endtask
 
+  // Tell whether a rising edge of clk_core is within 20 ps. Verilator drops the fraction of $realtime inside a
+  // product, so the time is copied first.
+  function automatic bit core_edge_near();
+    real now = $realtime;
+    longint now_ps = longint'(now * 1000.0);
+    longint period_ps = core_low_ps + core_high_ps;
+    longint phase = (now_ps - core_low_ps) % period_ps;
+    return phase < 20 || phase > period_ps - 20;
+  endfunction
+
   // Core reset at a set time, held for its minimum length
   task automatic core_reset_now();
     rst_core_n = 0;
@@ -2710,6 +2720,10 @@ module markeb_txf_tb;
         join_none
         @(posedge reg_req);
         #(delay * 1ns);
+
+        // Move the fall off a rising edge of clk_core, since a reset and an edge in one time step race in the
+        // simulator, and the edge is not after the fall
+        if (core_edge_near()) #0.05ns;
         acked = reg_ack;
         fall = $realtime;
         core_reset_now();
