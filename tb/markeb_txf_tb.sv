@@ -43,6 +43,7 @@ module markeb_txf_tb;
   real period_ns;
   int core_high_ps;
   int core_low_ps;
+  bit core_clock_stopped = 0;
 
   // Stream in
   logic s_axis_tvalid = 0;
@@ -177,7 +178,7 @@ module markeb_txf_tb;
     core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
     forever begin
       #(core_low_ps * 1ps);
-      clk_core = 1;
+      clk_core = !core_clock_stopped;
       #(core_high_ps * 1ps);
       clk_core = 0;
     end
@@ -358,6 +359,11 @@ module markeb_txf_tb;
   logic [7:0] m_id_before;
   logic [31:0] m_user_before;
 
+  // Connections whose records are undefined, and the segment of one being passed over
+  bit unchecked_conns [int];
+  bit m_passing_over = 0;
+  longint segments_passed_over = 0;
+
   // Segment that the checker saw end on this edge
   bit ended = 0;
   int ended_beats = 0;
@@ -504,8 +510,15 @@ module markeb_txf_tb;
     if (transferred && checks_armed) begin
       last_progress = core_cycle;
       ended = 0;
-      check_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser);
-      sink_beat(m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser);
+
+      // Pass over the segments of a connection whose records are undefined
+      if (m_passing_over || (m_current == null && unchecked_conns.exists(int'(m_axis_tid)))) begin
+        if (!m_passing_over) segments_passed_over++;
+        m_passing_over = !m_axis_tlast;
+      end else begin
+        check_beat(m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser);
+        sink_beat(m_axis_tkeep, m_axis_tlast, m_axis_tid, m_axis_tuser);
+      end
     end
     if (m_ready_percent >= 100) m_axis_tready <= 1;
     else m_axis_tready <= (noise() % 100 < m_ready_percent);
@@ -530,7 +543,10 @@ module markeb_txf_tb;
     r_ready_before = resync_ready;
     r_data_before = resync_data;
 
-    if (transferred && checks_armed) begin
+    if (transferred && checks_armed && unchecked_conns.exists(int'(resync_data[7:0]))) begin
+      last_progress = core_cycle;
+      $display("resync of connection %0d passed over, its records are undefined: %h", resync_data[7:0], resync_data);
+    end else if (transferred && checks_armed) begin
       last_progress = core_cycle;
       resyncs_checked++;
       if (model.expected_resync.size() == 0) begin
@@ -588,6 +604,13 @@ module markeb_txf_tb;
     end
   end
 
+  // Time the last beat on either stream
+  longint stream_moved_cycle = 0;
+
+  always @(posedge clk_core) begin
+    if ((s_axis_tvalid && s_axis_tready) || (m_axis_tvalid && m_axis_tready)) stream_moved_cycle = core_cycle;
+  end
+
   // Register port master
 
   typedef struct {
@@ -636,7 +659,7 @@ module markeb_txf_tb;
       reg_req <= 0;
       reg_first_after_reset = 1;
     end else begin
-      if (core_blocked()) reg_disturbed = 1;
+      if (core_blocked() || core_clock_stopped) reg_disturbed = 1;
       case (reg_state)
         0: begin
           if (reg_queue.size() > 0 && !reg_ack) begin
@@ -648,7 +671,7 @@ module markeb_txf_tb;
             reg_state = 1;
             reg_wait = 0;
             reg_hold = 0;
-            reg_disturbed = core_blocked();
+            reg_disturbed = core_blocked() || core_clock_stopped;
           end
         end
         1: begin
@@ -678,6 +701,13 @@ module markeb_txf_tb;
       endcase
     end
   end
+
+  // Time the handshake edges
+  realtime reg_req_rise_time = 0;
+  realtime reg_ack_rise_time = 0;
+
+  always @(posedge reg_req) reg_req_rise_time = $realtime;
+  always @(posedge reg_ack) reg_ack_rise_time = $realtime;
 
   // Carry out one access and wait for it
   task automatic reg_access(bit we, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
@@ -1056,6 +1086,7 @@ module markeb_txf_tb;
   function automatic void core_reset_flush();
     model.core_reset();
     m_current = null;
+    m_passing_over = 0;
     segment_queue.delete();
     desc_queue.delete();
     desc_busy = 0;
@@ -1310,6 +1341,96 @@ module markeb_txf_tb;
       pace(3);
       if (n % 6 == 5) $display("short_records: %0d segments queued, %0d checked", n + 1, segments_checked);
     end
+    check_all();
+    test_undefined_length();
+  endtask
+
+  // Queue a segment that the model does not see
+  function automatic void queue_unchecked_segment(int conn, logic [31:0] seq, int bytes, int barrier);
+    segment_item_t item;
+    item.conn = conn;
+    item.seq = seq;
+    item.bytes = bytes;
+    item.replay = 0;
+    item.barrier = barrier;
+    item.junk = 0;
+    segment_queue.push_back(item);
+  endfunction
+
+  // Wait for the expected output, failing when both streams stop
+  task automatic wait_streams_moving(longint limit, string what, output bit stopped);
+    stopped = 0;
+    stream_moved_cycle = core_cycle;
+    while (segment_queue.size() > 0 || s_busy || desc_queue.size() > 0 || desc_busy ||
+           model.expected_out.size() > 0 || m_current != null) begin
+      @(posedge clk_core);
+      if (core_cycle - stream_moved_cycle > limit) begin
+        fail($sformatf("no beat on s_axis or m_axis for %0d core cycles after %s, with %0d segments of other connections still to leave: a descriptor with L outside 17 to 16,640 must leave other connections unaffected",
+                       limit, what, model.expected_out.size() + (m_current != null)));
+        stopped = 1;
+        return;
+      end
+    end
+  endtask
+
+  // Connection X gets L = 16 or 11, from a restart or a normal descriptor, and sends one segment over it. Its
+  // records are undefined, so the checkers pass over its output, and the segments of A behind it must leave whole.
+  task automatic test_undefined_length();
+    connection_stream a;
+    int x_conn = 43;
+    int limit = DESC_TIMEOUT_RESET + 4000;
+    logic [31:0] value;
+    string kinds [2] = '{"restart", "normal"};
+    setup_connection(x_conn, 1, {8{$urandom}}, {3{$urandom}});
+    make_stream(44, 0, a, 100, 3000);
+    unchecked_conns[x_conn] = 1;
+    for (int n = 0; n < 4; n++) begin
+      int length = (n % 2 == 0) ? 16 : 11;
+      bit by_restart = n < 2;
+      logic [31:0] start = $urandom;
+      int first_length = by_restart ? length : 17 + $urandom_range(60);
+      int barrier;
+      int bytes;
+      bit stopped;
+      string what;
+      drain(50);
+
+      // Post X's descriptors and queue its segment ahead of six segments of A
+      barrier = push_restart(x_conn, start, 64'd0, first_length) + 1;
+      if (by_restart) begin
+        bytes = 22 + $urandom_range(178);
+      end else begin
+        barrier = push_normal(x_conn, length) + 1;
+        bytes = 5 + first_length + 25 + $urandom_range(100);
+      end
+      what = $sformatf("a %0d-byte segment of connection %0d with L = %0d from a %s descriptor", bytes, x_conn, length,
+                       kinds[!by_restart]);
+      $display("short_records: %s, then six segments of connection %0d", what, a.conn);
+      queue_unchecked_segment(x_conn, start, bytes, barrier);
+      for (int k = 0; k < 6; k++) begin
+        expect_outcome(send_segment(a, 16 + $urandom_range(MAX_SEGMENT - 16)), SEGMENT_SENT, "segment behind X's");
+      end
+      wait_streams_moving(limit, what, stopped);
+
+      // Clear a stopped block with a core reset
+      if (stopped) begin
+        $display("short_records: core reset to clear the stopped block");
+        pulse_core_reset(8);
+        restart_streams_after_reset();
+        wait_core_ready();
+      end
+    end
+
+    // Restart X with a valid length, then take its counts from the block
+    void'(push_restart(x_conn, $urandom, 64'd0, 100));
+    drain(200);
+    reg_read(ADDR_SEG_DROPPED, value);
+    model.seg_dropped = value;
+    reg_read(ADDR_RESYNC_COUNT, value);
+    model.resync_count = value;
+    $display("short_records: %0d segments of connection %0d passed over, SEG_DROPPED %0d and RESYNC_COUNT %0d taken from the block",
+             segments_passed_over, x_conn, model.seg_dropped, model.resync_count);
+    unchecked_conns.delete(x_conn);
     check_all();
   endtask
 
@@ -1608,6 +1729,8 @@ module markeb_txf_tb;
     run_traffic(20, SIZE_MIXED);
     check_all();
     check_live(10);
+    test_replay_finish();
+    test_timeout_lowered(t);
   endtask
 
   // Check one live snapshot taken during traffic for consistency
@@ -1657,6 +1780,75 @@ module markeb_txf_tb;
   // Wait for the last beat of the segment queued last
   task automatic wait_last_input_beat();
     while (segment_queue.size() > 0 || s_busy || wait_last_beat < 0) @(posedge clk_core);
+  endtask
+
+  // A record whose last byte leaves only in a replay segment
+  task automatic test_replay_finish();
+    connection_stream st;
+    stream_record r;
+    logic [63:0] record;
+    logic [63:0] status;
+    logic [63:0] recseq;
+    make_stream(11, 0, st, 17, 200);
+    st.length_min = 40;
+    st.length_max = 200;
+    r = st.records[0];
+    $display("resync: the last byte of a record of L = %0d leaves in a replay segment", r.length);
+    expect_outcome(send_segment(st, 10), SEGMENT_SENT, "first 10 bytes of the restart record");
+    expect_outcome(send_segment(st, int'(r.finish() - st.send_offset) + 3, 1), SEGMENT_REPLAYED,
+                   "replay segment over the record end");
+    expect_outcome(send_segment(st, 20), SEGMENT_SENT, "segment after the replay");
+    drain(50);
+
+    // Read the live words with the block idle
+    read_live(st.conn, record, status, recseq);
+    $display("resync: LIVE_STATUS %h, finished records %0d", status, status[15:0]);
+    if (status[15:0] !== model.conns[st.conn].finished) begin
+      fail($sformatf("conn %0d LIVE_STATUS finished records %0d, expected %0d: a record whose last byte left only in a replay segment was counted, but a record is finished only when its last byte leaves in a sent segment",
+                     st.conn, status[15:0], model.conns[st.conn].finished));
+    end
+    check_all();
+  endtask
+
+  // A DESC_TIMEOUT write below the cycles that a segment has already waited
+  task automatic test_timeout_lowered(connection_stream st);
+    longint missed;
+    longint delay;
+    $display("resync: DESC_TIMEOUT lowered from 2,000 to 1 after a segment has waited 1,000 cycles");
+    set_desc_timeout(2000);
+    approach_record_end(st);
+    drain(50);
+    missed = st.send_offset;
+    wait_last_beat = -1;
+    wait_resync = -1;
+    expect_outcome(send_segment(st, 16, 0, 1), SEGMENT_TIMED_OUT, "16-byte segment at a record start with no descriptor");
+    wait_last_input_beat();
+    while (wait_cycle < wait_last_beat + 1000) @(posedge clk_core);
+    if (wait_resync >= 0) begin
+      fail($sformatf("segment timed out %0d cycles after its last beat with DESC_TIMEOUT at 2,000",
+                     wait_resync - wait_last_beat));
+    end
+    set_desc_timeout(1);
+
+    // Expect the time-out at once or when the old value runs out
+    while (wait_resync < 0 && wait_cycle <= wait_last_beat + 2000 + TIMEOUT_TO_RESYNC) @(posedge clk_core);
+    if (wait_resync < 0) begin
+      fail($sformatf("no time-out resync %0d cycles after the segment's last beat, although DESC_TIMEOUT was written from 2,000 to 1 after 1,000 cycles of its wait: the wait must use the old or the new value",
+                     2000 + TIMEOUT_TO_RESYNC));
+
+      // Wait for the late resync without the watchdog
+      while (wait_resync < 0 && wait_cycle < wait_last_beat + 70000) begin
+        last_progress = core_cycle;
+        @(posedge clk_core);
+      end
+    end
+    delay = (wait_resync < 0) ? -1 : wait_resync - wait_last_beat;
+    $display("resync: time-out resync %0d cycles after the segment's last beat", delay);
+    wait_resyncs();
+    set_desc_timeout(DESC_TIMEOUT_RESET);
+    recover(st, missed);
+    for (int n = 0; n < 3; n++) expect_outcome(send_segment(st, pick_bytes(st, SIZE_MIXED)), SEGMENT_SENT, "after the time-out");
+    check_all();
   endtask
 
   // Two segments wait at a record start with DESC_TIMEOUT never written since the core reset
@@ -2360,6 +2552,237 @@ module markeb_txf_tb;
       run_traffic(25, SIZE_MIXED, 4);
       check_all();
     end
+    test_stale_acknowledge();
+    test_reset_in_access();
+  endtask
+
+  // Clear the register side after an access that never completed
+  task automatic clear_register_side();
+    #1.1ns;
+    rst_reg_n = 0;
+    repeat (10) @(posedge clk_reg);
+    #1.3ns;
+    rst_reg_n = 1;
+  endtask
+
+  // Register reset while the core's acknowledge of the last write is high and clk_core is stopped
+  task automatic test_stale_acknowledge();
+    logic [31:0] value;
+    logic [31:0] unused_first;
+    logic [31:0] unused_second;
+    bit aborted_first;
+    bit aborted_second;
+    bit second_done;
+    realtime release_time;
+    realtime restart_time;
+    $display("resets: register reset with clk_core stopped while the core acknowledges a write");
+    drain(50);
+    set_desc_timeout(777);
+
+    // Stop clk_core once the write of 100 is acknowledged, so that the core's acknowledge stays high, then reset the
+    // register side
+    fork
+      reg_access(1, ADDR_DESC_TIMEOUT, 32'd100, unused_first, aborted_first);
+    join_none
+    @(posedge reg_ack);
+    core_clock_stopped = 1;
+    while (reg_req) @(posedge clk_reg);
+    repeat (2) @(posedge clk_reg);
+    #1.1ns;
+    rst_reg_n = 0;
+    repeat (10) @(posedge clk_reg);
+    #1.3ns;
+    rst_reg_n = 1;
+    release_time = $realtime;
+
+    // Write 200 while clk_core is stopped
+    second_done = 0;
+    fork
+      begin
+        reg_access(1, ADDR_DESC_TIMEOUT, 32'd200, unused_second, aborted_second);
+        second_done = 1;
+      end
+    join_none
+    repeat (50) @(posedge clk_reg);
+    if (reg_ack_rise_time > release_time) begin
+      fail($sformatf("reg_ack rose %0.1f ns after the register reset with clk_core stopped, so the core's acknowledge of the write before the reset completed a write that the core never saw: after a register reset an access must wait until the core's acknowledge of the old access has fallen",
+                     (reg_ack_rise_time - release_time) / 1ns));
+    end
+
+    // Restart clk_core and let the write complete
+    core_clock_stopped = 0;
+    restart_time = $realtime;
+    for (int n = 0; n < 400 && !second_done; n++) @(posedge clk_reg);
+    if (!second_done) begin
+      fail("the write after the register reset was not acknowledged within 400 clk_reg cycles of clk_core running again");
+      clear_register_side();
+      while (!second_done) @(posedge clk_reg);
+    end else if (reg_ack_rise_time > restart_time) begin
+      $display("resets: the write after the register reset acknowledged %0.1f ns after clk_core started again",
+               (reg_ack_rise_time - restart_time) / 1ns);
+    end
+    reg_read(ADDR_DESC_TIMEOUT, value);
+    $display("resets: DESC_TIMEOUT reads %0d after the register reset and the write of 200", value);
+    if (value !== 32'd200) begin
+      fail($sformatf("DESC_TIMEOUT reads %0d after a register reset with clk_core stopped and a write of 200: the write was completed without reaching the core",
+                     value));
+    end
+    set_desc_timeout(DESC_TIMEOUT_RESET);
+  endtask
+
+  // Tell whether a rising edge of clk_core is within 20 ps. Verilator drops the fraction of $realtime inside a
+  // product, so the time is copied first.
+  function automatic bit core_edge_near();
+    real now = $realtime;
+    longint now_ps = longint'(now * 1000.0);
+    longint period_ps = core_low_ps + core_high_ps;
+    longint phase = (now_ps - core_low_ps) % period_ps;
+    return phase < 20 || phase > period_ps - 20;
+  endfunction
+
+  // Core reset at a set time, held for its minimum length
+  task automatic core_reset_now();
+    rst_core_n = 0;
+    core_reset_fall_time = $realtime;
+    desc_valid <= 0;
+    core_reset_flush();
+    repeat (8) @(posedge clk_core);
+    #0.3ns;
+    rst_core_n = 1;
+    core_ready_checked = 0;
+  endtask
+
+  // Set the block up for one access of the sweep and give the value that a read finds before the reset
+  task automatic prepare_access(int kind, output logic [31:0] value_before);
+    drain(20);
+    set_desc_timeout(777);
+    value_before = 32'd777;
+    if (kind == 2) begin
+      for (int n = 0; n < 2; n++) begin
+        expect_outcome(push_segment(FLUSH_CONN, $urandom, 1 + $urandom_range(15), 0, 0), SEGMENT_DROPPED,
+                       "segment of the disabled connection");
+      end
+      drain(50);
+      value_before = model.seg_dropped;
+      expect_reg(ADDR_SEG_DROPPED, value_before, "SEG_DROPPED before the core reset");
+    end
+  endtask
+
+  // Core reset at times across one register access: a DESC_TIMEOUT write or read, a SEG_DROPPED read and a live
+  // read command. An access not acknowledged at the fall must wait for the live clear and then be carried out.
+  task automatic test_reset_in_access();
+    string names [4] = '{"DESC_TIMEOUT write", "DESC_TIMEOUT read", "SEG_DROPPED read", "live read command"};
+    logic [11:0] addresses [4] = '{ADDR_DESC_TIMEOUT, ADDR_DESC_TIMEOUT, ADDR_SEG_DROPPED, ADDR_CTX_CMD};
+    logic [31:0] write_data [4] = '{32'd6850, 32'd0, 32'd0, 32'h200};
+    bit writes [4] = '{1, 0, 0, 1};
+    int points = 28;
+    logic [31:0] value_before;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit aborted;
+    bit done;
+    streams.delete();
+    drain(50);
+    reg_write(ADDR_CTX_CONN, FLUSH_CONN);
+    for (int kind = 0; kind < 4; kind++) begin
+      real window;
+      int acked_count = 0;
+      int early_count = 0;
+      int wrong_count = 0;
+      string first_early = "";
+      string first_wrong = "";
+
+      // Time the access without a reset
+      prepare_access(kind, value_before);
+      reg_access(writes[kind], addresses[kind], write_data[kind], rdata, aborted);
+      window = (reg_ack_rise_time - reg_req_rise_time) / 1ns;
+      if (kind == 0) model.desc_timeout = 16'(write_data[kind]);
+      $display("resets: %s, reg_ack %0.1f ns after reg_req, core resets from 8.0 to %0.1f ns after it",
+               names[kind], window, window + 2.0);
+
+      for (int point = 0; point < points; point++) begin
+        real delay = 8.0 + (window + 2.0 - 8.0) * point / (points - 1);
+        realtime fall;
+        realtime ready;
+        bit acked;
+        logic [31:0] expected;
+        string line;
+
+        // Keep the fall off the clk_reg edges, 2 ns apart from reg_req
+        if (delay / 2.0 - $floor(delay / 2.0) < 0.03 || delay / 2.0 - $floor(delay / 2.0) > 0.97) delay += 0.1;
+        prepare_access(kind, value_before);
+        done = 0;
+        fork
+          begin
+            reg_access(writes[kind], addresses[kind], write_data[kind], rdata, aborted);
+            done = 1;
+          end
+        join_none
+        @(posedge reg_req);
+        #(delay * 1ns);
+
+        // Move the fall off a rising edge of clk_core, since a reset and an edge in one time step race in the
+        // simulator, and the edge is not after the fall
+        if (core_edge_near()) #0.05ns;
+        acked = reg_ack;
+        fall = $realtime;
+        core_reset_now();
+        while (!(desc_ready && s_axis_tready)) @(posedge clk_core);
+        ready = $realtime;
+        for (int n = 0; n < 500 && !done; n++) @(posedge clk_reg);
+        if (!done) begin
+          fail($sformatf("%s with a core reset %0.1f ns after reg_req was not acknowledged 2 us after the live clear",
+                         names[kind], delay));
+          clear_register_side();
+          while (!done) @(posedge clk_reg);
+          continue;
+        end
+
+        // Check the acknowledge time and the result
+        line = $sformatf("reset %0.1f ns after reg_req, reg_ack %0.1f ns after the fall", delay,
+                         (reg_ack_rise_time - fall) / 1ns);
+        if (acked) begin
+          acked_count++;
+          line = {line, ", acknowledged before it"};
+        end else if (reg_ack_rise_time < ready) begin
+          early_count++;
+          line = {line, $sformatf(", %0.1f ns before the core ports were ready", (ready - reg_ack_rise_time) / 1ns)};
+          if (first_early == "") first_early = line;
+        end
+        if (kind == 0) begin
+          reg_read(ADDR_DESC_TIMEOUT, value);
+          expected = acked ? 32'(DESC_TIMEOUT_RESET) : write_data[kind];
+          model.desc_timeout = 16'(expected);
+          line = {line, $sformatf(", then DESC_TIMEOUT reads %0d, expected %0d", value, expected)};
+        end else if (kind < 3) begin
+          value = rdata;
+          expected = acked ? value_before : 32'd0;
+          if (kind == 1 && !acked) expected = 32'(DESC_TIMEOUT_RESET);
+          line = {line, $sformatf(", read %0d, expected %0d", value, expected)};
+        end else begin
+          value = 0;
+          expected = 0;
+        end
+        if (value !== expected) begin
+          wrong_count++;
+          if (first_wrong == "") first_wrong = line;
+        end
+        $display("resets: %s, %s", names[kind], line);
+      end
+
+      // Report the sweep of this access
+      $display("resets: %s, %0d core resets, %0d after reg_ack rose, %0d with reg_ack inside the reset or the live clear, %0d with a wrong result",
+               names[kind], points, acked_count, early_count, wrong_count);
+      if (early_count > 0) begin
+        fail($sformatf("%s: reg_ack rose inside the core reset or the live clear at %0d of %0d reset times (%s), but an access not acknowledged when rst_core_n falls must be carried out after the live clear and only then acknowledged",
+                       names[kind], early_count, points, first_early));
+      end
+      if (wrong_count > 0) begin
+        fail($sformatf("%s: wrong result at %0d of %0d reset times (%s), but an access not acknowledged when rst_core_n falls must be carried out after the live clear, a read returning the value after the reset",
+                       names[kind], wrong_count, points, first_wrong));
+      end
+    end
+    check_all();
   endtask
 
   // Main sequence
