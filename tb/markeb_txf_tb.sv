@@ -635,6 +635,13 @@ module markeb_txf_tb;
   bit reg_done [int];
   int reg_last_latency = 0;
 
+  // Time the handshake edges
+  realtime reg_req_rise_time = 0;
+  realtime reg_ack_rise_time = 0;
+
+  always @(posedge reg_req) reg_req_rise_time = $realtime;
+  always @(posedge reg_ack) reg_ack_rise_time = $realtime;
+
   // Core reset or live clear in progress, seen from the register side
   function automatic bit core_blocked();
     return !rst_core_n || core_release_cycles < 256;
@@ -644,7 +651,7 @@ module markeb_txf_tb;
     // Keep reg_ack low in register reset and while the core is in reset or clearing
     if (checks_armed) begin
       if (!rst_reg_n && reg_ack) fail("reg_ack high in register reset");
-      if (reg_ack && !reg_ack_before && core_blocked() && $realtime - core_reset_fall_time > 12.0) begin
+      if (reg_ack && !reg_ack_before && core_blocked() && reg_ack_rise_time > core_reset_fall_time) begin
         fail("reg_ack rose during the core reset or the live clear");
       end
     end
@@ -701,13 +708,6 @@ module markeb_txf_tb;
       endcase
     end
   end
-
-  // Time the handshake edges
-  realtime reg_req_rise_time = 0;
-  realtime reg_ack_rise_time = 0;
-
-  always @(posedge reg_req) reg_req_rise_time = $realtime;
-  always @(posedge reg_ack) reg_ack_rise_time = $realtime;
 
   // Carry out one access and wait for it
   task automatic reg_access(bit we, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata,
