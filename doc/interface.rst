@@ -328,7 +328,7 @@ Address        Name                Access  Reset       Content
 =============  ==================  ======  ==========  =================================================
 
 DESC_TIMEOUT resets to 4,096 from release 1.2 on. Release 1.1 resets it to
-1,024 and is otherwise the same.
+1,024.
 
 =======  ===================  ==============================================
 Release  DESC_TIMEOUT reset   Time of the wait at 1.0625 GHz
