@@ -10,10 +10,10 @@ resync and register ports. This guide tells you how to place, supply, clock,
 reset, time and test the block in the chip. The function and every rule seen
 at the ports are in the specification and the interface specification.
 
-Layout figures come from run F4, the closure run from which release 1.1 is
-built, and each one names the run that made it. Sign-off of run F4 ends in SIGNOFF PASS
-in both modes at SS, TT and FF. Setup is met by 8.0 ps at SS and hold by
-2.2 ps at FF.
+Layout figures come from run F6, the layout of release 1.3, and each one
+names the run that made it. Sign-off of run F6 (run S8) ends in SIGNOFF PASS
+in both modes at SS, TT and FF. Setup is met by 7.5 ps at SS and hold by
+2.3 ps at FF.
 
 Outline and orientation
 =======================
@@ -24,12 +24,12 @@ built and checked in R0, and the abstract describes it in R0.
 ==========================  ==================================  ==========
 Item                        Value                               Source
 ==========================  ==================================  ==========
-Die (the abstract's SIZE)   257.04 x 198.72 um, 51,079.0 um2    run F4
-Core                        252.72 x 194.40 um, inset 2.16 um   run F4
-Instances                   92,446, fillers and taps left out   run F4
-Standard cell area          12,980.5 um2                        run F4
-Utilization at floorplan    46.7%                               run F4
-Utilization, final          50.7%                               run F4
+Die (the abstract's SIZE)   257.04 x 198.72 um, 51,079.0 um2    run F6
+Core                        252.72 x 194.40 um, inset 2.16 um   run F6
+Instances                   92,250, fillers and taps left out   run F6
+Standard cell area          12,968.3 um2                        run F6
+Utilization at floorplan    46.7%                               run F6
+Utilization, final          50.7%                               run F6
 ==========================  ==================================  ==========
 
 In R0 the data flows west to east, so place the segmentation engine to the
@@ -45,13 +45,13 @@ Pins by edge
 ============
 
 The LEF abstract is the exact source of every pin shape. The tables below
-summarize it for run F4. Each interface is grouped and in bit order, bit 0
+summarize it for run F6. Each interface is grouped and in bit order, bit 0
 first, from south to north on the west and east edges and from west to east
 on the north edge. Pin centres stand 0.096 um apart. Pins on the west and east
 edges are 0.084 x 0.024 um on M4, and pins on the north edge 0.024 x 0.084 um
 on M5. ``clk_core`` is wider, 0.048 x 0.5 um on M5.
 
-West edge, M4, 188 pins (run F4):
+West edge, M4, 188 pins (run F6):
 
 =================  ===  =====  =====================
 Port               Dir  Width  y of centres, um
@@ -65,7 +65,7 @@ s_axis_tkeep       in   16     88.140 to 89.580
 s_axis_tdata       in   128    89.676 to 101.868
 =================  ===  =====  =====================
 
-East edge, M4, 187 pins (run F4):
+East edge, M4, 187 pins (run F6):
 
 =================  ===  =====  =====================
 Port               Dir  Width  y of centres, um
@@ -79,7 +79,7 @@ m_axis_tkeep       out  16     100.908 to 102.348
 m_axis_tdata       out  128    102.444 to 114.636
 =================  ===  =====  =====================
 
-North edge, M5, 313 pins (run F4):
+North edge, M5, 313 pins (run F6):
 
 =================  ===  =====  =====================
 Port               Dir  Width  x of centres, um
@@ -161,29 +161,29 @@ insertion delay of ``clk_core`` at SS must be at most 350 ps and its skew at
 most 80 ps.
 
 The table gives the rise arrival from the clock pin at every corner, measured
-on the extracted layout without on-chip variation (run F4). Functional and
+on the extracted layout without on-chip variation (run F6). Functional and
 shift mode give the same figures.
 
 =========  ======  =================  =================  ========  ======================
 Clock      Corner  Earliest sink, ps  Insertion, ps      Skew, ps  SRAM clock pins, ps
 =========  ======  =================  =================  ========  ======================
-clk_core   SS      236.7              292.1              55.4      253.0 to 292.7
-clk_core   TT      188.5              238.7              50.2      200.9 to 238.4
-clk_core   FF      160.1              212.8              52.7      173.2 to 210.7
-clk_reg    SS      62.4               64.5               2.1       none
-clk_reg    TT      47.4               49.5               2.1       none
-clk_reg    FF      39.4               41.7               2.3       none
+clk_core   SS      237.0              294.0              57.0      262.5 to 287.6
+clk_core   TT      185.9              242.7              56.8      208.2 to 232.6
+clk_core   FF      157.2              217.5              60.3      180.0 to 204.2
+clk_reg    SS      63.4               65.3               1.9       none
+clk_reg    TT      48.3               50.2               1.9       none
+clk_reg    FF      40.3               42.3               2.0       none
 =========  ======  =================  =================  ========  ======================
 
-In run F4 the ``clk_core`` tree meets both limits at SS, with 292.1 ps of
-insertion delay and 55.4 ps of skew. The slowest of the 12,574 register clock
-pins (``u_ingress.main_data[127]``) has a slew of 57.4 ps at TT, against the
-60 ps that sign-off allows in this kit.
+In run F6 the ``clk_core`` tree meets both limits at SS, with 294.0 ps of
+insertion delay and 57.0 ps of skew. The slowest of the 12,589 register clock
+pins (``u_aligner.tag[111]``) has a slew of 45.0 ps at TT, against the
+60 ps that sign-off allows in this kit (run S8).
 
 The tree was built and signed off with every input, both clock pins
 included, driven by a BUFx4_ASAP7_75t_L. At the first trunk buffer, just inside
-the ``clk_core`` pin, that gives a slew of 16.8 ps at SS, 11.9 ps at TT and
-9.4 ps at FF (run F3, whose trunk F4 shares). The tree assumes an edge at
+the ``clk_core`` pin, that gives a slew of 16.6 ps at SS, 11.8 ps at TT and
+9.4 ps at FF (run F6). The tree assumes an edge at
 the pin no slower than this. A slower edge adds delay in the first trunk buffer, which the timing
 model does not show, because its clock tree arcs are single values taken at
 an ideal edge (see Port budgets and the timing model).
@@ -336,16 +336,15 @@ The reset pins belong to no clock. The constraints bound the path from each
 reset pin into the block to one core period (941 ps) and check no hold on it.
 
 The port registers of ``clk_core`` do not all clock at the mean arrival. In
-run F4 the furthest from the mean is ``u_sched.restart_recseq[108]``, at
-275.1 ps against a mean of 249.7 ps at SS, 25.3 ps off where sign-off allows
+run S8 the furthest from the mean is ``u_ingress.main_user[28]``, at
+274.3 ps against a mean of 248.6 ps at SS, 25.7 ps off where sign-off allows
 47.05 ps (5% of the period). The timing models time every port against its
 own register, so the spread is seen when you time the top with them.
 
-``make handoff`` builds the views of release 1.1 into ``build/handoff/`` and
-those of release 1.2 into ``build/eco1/handoff/``. Release 1.2's abstract is
-byte for byte release 1.1's; its timing models differ from 1.1's by at most
-0.024 ps (run E8's views, compared with ``views/``), and are committed in
-``views/eco1/``.
+``make handoff`` builds the views of the final database into
+``build/handoff/``, and the LEF abstract and the timing models are also
+committed in ``views/``. Earlier releases and their views are listed in the
+README, section Releases.
 
 =====================  =================================================================
 View                   Contents
@@ -373,19 +372,19 @@ variation, which write_timing_model leaves out. There is no model for shift
 mode, so time scan at the top on the netlist, the SPEF and the shift SDC.
 
 ``make handoff`` also times every named port path on the block and on each
-model, both without derates. In run F4 the setup and hold arcs match the
-block at every corner, and the clock-to-output arcs are up to 1.7 ps earlier
-than the block (the descriptor output at SS).
+model, both without derates. In run F6 the setup and hold arcs match the
+block at every corner, and the clock-to-output arcs are up to 1.8 ps earlier
+than the block (the descriptor output at TT).
 
 =========  ======================  ======================
 Model      clk_core tree, min/max  clk_reg tree, min/max
 =========  ======================  ======================
-SS         218.3 / 284.8 ps        47.7 / 55.6 ps
-TT         172.1 / 233.2 ps        37.2 / 43.5 ps
-FF         146.8 / 208.8 ps        32.1 / 37.4 ps
+SS         216.5 / 286.0 ps        48.4 / 56.3 ps
+TT         169.5 / 237.3 ps        37.9 / 44.2 ps
+FF         144.2 / 213.5 ps        32.8 / 37.9 ps
 =========  ======================  ======================
 
-These are rise values of run F4's models.
+These are rise values of run F6's models.
 
 Power
 =====
@@ -402,23 +401,23 @@ bumps are designed for, and it rests on assumed activity.
      - Value
      - Conditions
    * - Workload power
-     - 86.6 mW (run F4)
+     - 86.6 mW (run S8)
      - TT, logic activity from the bench's peak workload, SRAMs from their
        Liberty (about 3 mW each with a free-running clock)
    * - Peak power, estimate
-     - 88.8 mW (run F4)
+     - 88.9 mW (run F6)
      - SS at 0.63 V, every round unit, GHASH and all twelve SRAMs active
        every cycle, SRAMs at 1.8 mW per 256x128 and 1.1 mW per 256x64
        (16.7 mW in all), the AES ring, the aligner and their fan-in toggling
        at 0.5 a cycle and the rest at 0.1
    * - 1.25 times peak power, estimate
-     - 110.96 mW (run F4)
+     - 111.09 mW (run F6)
      - the IR design case
    * - Current at 1.25 times peak, each rail
-     - about 176 mA (run F4)
-     - 110.96 mW at 0.63 V, about 17.6 mA a pad on average over ten pads
+     - about 176 mA (run F6)
+     - 111.09 mW at 0.63 V, about 17.6 mA a pad on average over ten pads
 
-Peak power is the IR map's 110.96 mW divided by 1.25.
+Peak power is the IR map's 111.09 mW divided by 1.25.
 
 Share of the chip's IR budget
 =============================
@@ -433,13 +432,13 @@ less 3% for its own part.
 ======  =============  ==========================  ==========================
 Rail    Block's limit  At 1.25 times peak          At workload power
 ======  =============  ==========================  ==========================
-VDD     3%, 18.9 mV    12.40 mV, 1.97% (run F4)    1.24% (run F4)
-VSS     3%, 18.9 mV    12.70 mV, 2.02% (run F4)    1.31% (run F4)
+VDD     3%, 18.9 mV    12.30 mV, 1.95% (run F6)    1.25% (run S8)
+VSS     3%, 18.9 mV    11.70 mV, 1.86% (run F6)    1.30% (run S8)
 ======  =============  ==========================  ==========================
 
 The workload column is sign-off's check, held to 2.4%, which is 3% divided by
-1.25. In run F4 both rails hold the block's share at 1.25 times peak. The
-worst VDD drop is at (70.1, 104.0) um and the worst VSS drop at (205.4, 18.9)
+1.25. In run F6 both rails hold the block's share at 1.25 times peak. The
+worst VDD drop is at (155.3, 15.9) um and the worst VSS drop at (194.2, 55.1)
 um, both from the block's lower-left corner. The project's IR analysis writes
 the map at 1.25 times peak as a picture and as a table of the voltage at every
 instance.
@@ -452,17 +451,16 @@ There are sixteen chains. Chains 0 to 14 are on ``clk_core`` and chain 15 on
 The synchronizer flops are in no chain. Every scan flop inverts, so a chain
 with an odd number of flops returns the complement of what was shifted in.
 
-=========================  ==============  ========  ====================
-Chains                     Clock           Flops     scan_out
-=========================  ==============  ========  ====================
-0 to 6, 8 to 13            clk_core        829 each  inverted
-7, 14                      clk_core        830 each  true
-15                         clk_reg         125       inverted
-all                        both            12,562
-=========================  ==============  ========  ====================
+===============================  ==============  ========  ====================
+Chains                           Clock           Flops     scan_out
+===============================  ==============  ========  ====================
+0, 3, 7, 11                      clk_core        829 each  inverted
+1, 2, 4 to 6, 8 to 10, 12 to 14  clk_core        830 each  true
+15                               clk_reg         127       inverted
+all                              both            12,573
+===============================  ==============  ========  ====================
 
-Chain lengths and polarity are from run F4, the same as in run F3. The
-chains are stitched after
+Chain lengths and polarity are from run F6. The chains are stitched after
 placement and can change with it.
 
 =============  ==========  ==========  ==========
@@ -486,7 +484,7 @@ Routing layers
 The block uses every layer up to M9. M1 to M7 carry its signals, and M8 and
 M9 carry only its own VDD and VSS. Route none of the chip's wires over the
 block, on any layer up to M9. The twenty M9 pads are the only place where the
-chip connects over the block. The abstract of run F4 obstructs M1 to M8 over
+chip connects over the block. The abstract of run F6 obstructs M1 to M8 over
 the whole outline, less one spacing around each pin on M4 and M5, and M9 only
 over its straps, so that the pads stay open as pins. Because M9 is open
 between the straps in the abstract, add your own M9 blockage over the block.
@@ -518,24 +516,24 @@ Figures that rest on estimates
 
    * - Figure
      - What it rests on
-   * - Peak power 88.8 mW, 1.25 times peak 110.96 mW, and the current a rail
-       and a pad (run F4)
+   * - Peak power 88.9 mW, 1.25 times peak 111.09 mW, and the current a rail
+       and a pad (run F6)
      - Assumed activity (0.5 a cycle in the AES ring, the aligner and their
        fan-in, 0.1 elsewhere) and the specification's SRAM powers, 1.8 mW
        per 256x128 and 1.1 mW per 256x64
-   * - IR drop at 1.25 times peak, 12.40 mV on VDD and 12.70 mV on VSS (run F4)
+   * - IR drop at 1.25 times peak, 12.30 mV on VDD and 11.70 mV on VSS (run F6)
      - The peak power estimate above, with the resistance of M8 and M9 taken
        as sign-off takes it
-   * - Workload power 86.6 mW and its drop, 1.24% and 1.31% (run F4)
+   * - Workload power 86.6 mW and its drop, 1.25% and 1.30% (run S8)
      - SRAM power from the fakeram Liberty, an abstract model with a typical
        view only
    * - Every timing figure on a path into or out of an SRAM, and the SRAM
-       clock pin arrivals (run F4)
+       clock pin arrivals (run F6)
      - The fakeram models, typical only, with 218 ps from clock to read data
        and 50 ps of setup and hold at every corner, derated by 10% each way
-   * - Every FF figure (run F4)
+   * - Every FF figure (run F6)
      - The kit's single set of extraction rules, so the fast corner is timed
        on the same parasitics as the slow one
-   * - The timing model's clock tree arcs (run F4)
+   * - The timing model's clock tree arcs (run F6)
      - An ideal edge at the clock pin, in place of the BUFx4_ASAP7_75t_L with
        which the block was closed
