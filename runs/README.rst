@@ -36,6 +36,12 @@ F4   r13     final, ECO E7   +7.6    0       +7.4     0         0    12,981    9
 E8   r15     functional ECO  +7.6    0       +7.4     0         0    12,981    92,446
 F5   r16     final, rebuilt  +7.6    0       +7.4     0         0    12,981    92,446
 E9   r16     functional ECO  +7.6    0       +7.4     0         0    12,981    92,446
+R11  r18     placement       +9.0    0       +9.7     0.10      n/a  12,057    83,628
+T9   r18     clock tree      +1.7    0       +11.9    n/a       n/a  12,938    91,940
+G11  r18     global route    -40.3   -531.3  +5.7     0         n/a  12,961    92,179
+D11  r18     detailed route  -42.6   -456.8  -1.6     0         0    12,961    92,179
+E10  r18     ECO, round 1    +10.2   0       -5.5     0         0    12,968    92,248
+F6   r18     final, ECO E10  +10.2   0       +2.3     0         0    12,968    92,250
 ===  ======  ==============  ======  ======  =======  ========  ===  ========  ======
 
 T3 and T4 were built on the R5 placement, whose one failing path (the reset
@@ -57,6 +63,7 @@ F1   r07     P5 grid, routed and extracted F1            14.3    15.3
 F2   r09     P5 grid, routed and extracted F2            19.4    15.9
 F3   r11     V5 grid, routed and extracted F3            12.4    12.7
 F4   r13     V5 grid, routed and extracted F4            12.4    12.7
+F6   r18     V5 grid, routed and extracted F6            12.3    11.7
 P7   r06     M9 in 2 um fingers, T4                      21.9    21.0
 P8   r06     P7 with M8 every 4 um and bars on M9, T4    20.6    18.9
 V1   r10     F2's grid, SRAM halo 0.3 um, F2 tree        12.4    15.9
@@ -83,10 +90,11 @@ E8 byte for byte, and its sign-off runs S5 (release 1.1, SIGNOFF PASS) and S6
 (the ECO, SIGNOFF OPEN with equiv on its tool row) ran alone in turn. Record
 r17 holds S7, the equiv check alone on the same build with the same command
 version (the same point undecided), and N1, the ECO's synthesis rule on the
-unpatched RTL, which repeated F5's synthesis line for line.
+unpatched RTL, which repeated F5's synthesis line for line. Record r18 holds
+release 1.3: F6, the whole flow on the repaired RTL with ECO 1's reset value,
+and S8, its sign-off run from a clean checkout.
 
 ``runs/signoff.csv`` holds the main figures of the latest whole sign-off run
-of each configuration. ``make signoff SIGNOFF_ARGS=--record`` wrote release
-1.1's rows in run F4, which ended in SIGNOFF PASS, and again in S5 with the
-same values, and the ECO's rows in S6; later whole runs compare their figures
-with them.
+of each configuration, which later whole runs compare their figures with.
+``make signoff SIGNOFF_ARGS=--record`` wrote the rows of ``markeb_txf`` in S8,
+with release 1.3's figures, and those of ``markeb_txf_eco1`` in S6.
