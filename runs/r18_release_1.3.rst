@@ -222,6 +222,6 @@ Not run
 - ECO 1's steps (``make eco-final``, ``make eco-checks``, ``make
   eco-equiv-point``) did not run. They belong to release 1.2 and run at
   commit d267234.
-- The unit tests ran on the repaired RTL for the register port, the aligner
-  and the scheduler. The GHASH, AES ring and scan shift unit tests did not
-  run on it.
+- The unit tests of the register port, the aligner, the scheduler, GHASH and
+  the AES ring passed on the repaired RTL in the working tree of the
+  release's commits, not in the clean clone.
