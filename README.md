@@ -202,8 +202,9 @@ scan swap 2.5 minutes, placement 20.5 minutes, then the stage check,
 `signoff run --early` and the floorplan check with their failing cases, side
 by side, 5 minutes. The function branch ended 26 s before it: one `signoff`
 run of lock, design, bench (14 minutes), coverage (17) and mutants (31), side
-by side, then the proofs in under a minute. The commits after fe48a33 change
-only the committed views, the layout picture, documents and run records.
+by side, then the proofs in under a minute. It passed again in 30 minutes on a
+clean clone of commit 94756ac, which holds release 1.3's views, pictures and
+records, with nothing else running.
 
 ## What you need
 
